@@ -1,0 +1,210 @@
+MENDON-HHC interface
+====================
+
+This note gives what is seen at the ports and registers of ``mendon``: the
+ports, the packet formats, the register map, the reset, and the outcome
+wherever two requests meet on one address or resource. Numbers and formats of
+the datapath are in the specification (``doc/specification.rst``).
+
+Ports
+-----
+
+Every port is synchronous to the rising edge of ``clk``. Budgets are the
+``func`` mode's, counted from the mean clock arrival at the port registers.
+
+==================== ===== ===== ====== ==========================================
+Port                  Dir   Width Edge   Meaning
+==================== ===== ===== ====== ==========================================
+``clk``               in    1     south  clock, 694 ps
+``rst_n``             in    1     south  synchronous reset, active low, 350 ps in
+``sample_en``         in    1     south  the subarray samples are valid, 310 ps in
+``sub0_i`` .. ``sub3_q`` in 10 x 8 south subarray samples, signed, 280 ps in
+``out_i``, ``out_q``  out   10    south  combined beam, signed, 310 ps out
+``out_valid``         out   1     south  one output sample this cycle, 310 ps out
+``pkt_in_data``       in    32    south  packet word from the modem, 350 ps in
+``pkt_in_valid``      in    1     south  word valid
+``pkt_in_last``       in    1     south  last word of a packet
+``pkt_in_ready``      out   1     south  word taken when valid and ready, 350 ps out
+``pkt_out_data``      out   32    south  packet word to the modem, 350 ps out
+``pkt_out_valid``     out   1     south  word valid
+``pkt_out_last``      out   1     south  last word of a packet
+``pkt_out_ready``     in    1     south  modem takes the word, 350 ps in
+``scan_en``           in    1     west   scan shift enable
+``scan_in``           in    16    west   scan chain inputs
+``scan_out``          out   16    west   scan chain outputs
+==================== ===== ===== ====== ==========================================
+
+Subarray order is ``sub0_i, sub0_q, sub1_i, ... sub3_q``. A word moves on a
+packet port in each cycle in which both valid and ready are high. The modem
+may hold ``pkt_out_ready`` low for any time, and the block may hold
+``pkt_in_ready`` low. Neither valid depends on the other side's ready. Once
+``pkt_out_valid`` is high it stays high, with the same word and last bit,
+until the word is taken.
+
+Output samples
+--------------
+
+``out_valid`` is high for exactly one cycle per output sample, in the cycle
+after the output register has taken a new sample in an enabled cycle. In an
+enabled-cycle gap it is low. ``out_i`` and ``out_q`` are zero while
+``out_valid`` is low. Output slots below FILL (8,320) after a reset are not
+given out.
+
+Packets
+-------
+
+A packet is a header word followed by its data words, the last marked by
+``pkt_in_last`` or ``pkt_out_last``. The header is:
+
+=========== ========================================
+Bits         Field
+=========== ========================================
+31:24        opcode
+23:16        register address (first register)
+15:0         length: number of data words, or of registers to read
+=========== ========================================
+
+Packets from the modem:
+
+======= ========== ========== ===================================================
+Opcode   Name       Length     Data words
+======= ========== ========== ===================================================
+0x01     WRITE      1 to 16    one word per register, from the address up
+0x02     READ       1 to 16    none; the header carries ``pkt_in_last``
+0x03     APPLY      1          slot N
+0x04     HANDOVER   2          slot N; then bit 31 direction (1 towards B, 0
+                               towards A) and bits 15:0 step period P
+======= ========== ========== ===================================================
+
+For APPLY and HANDOVER the address field is ignored.
+
+Packets to the modem:
+
+======= ============= ======= ==================================================
+Opcode   Name          Length  Data words
+======= ============= ======= ==================================================
+0x82     READ_RESP     n       the header echoes the READ's address and length;
+                               then one word per register
+0x90     REPORT        4       slot; phase and lag; magnitude; Doppler
+======= ============= ======= ==================================================
+
+Report words:
+
+===== ======================================================================
+Word   Bits
+===== ======================================================================
+1      31:0 first slot of the accumulation
+2      31:16 phase, 11:8 window index, 7:0 lag (signed)
+3      31 Doppler valid, 21:0 magnitude
+4      15:0 Doppler (signed), 31:16 zero
+===== ======================================================================
+
+Bits that the tables leave out are zero in packets to the modem and ignored in
+packets from it.
+
+Registers
+---------
+
+All registers are 32 bits wide. Unused bits read as zero. The writable
+registers are shadow registers: they take effect at the slot that the next
+APPLY names.
+
+========= ============ ====== ========== =========================================
+Address    Name         Access Reset      Fields
+========= ============ ====== ========== =========================================
+0x00       ID           RO     see field  31:16 0x4D48, 15:8 version 1, 7:0 LAGS
+0x01       STATUS       RO     0          0 update busy, 1 handover busy,
+                                          2 filled, 15:8 crossfade weight wb
+0x02       COUNTS       RO     0          7:0 malformed packets, 15:8 refused
+                                          commands, 23:16 dropped reports;
+                                          each saturates at 255
+0x03       SLOT         RO     0          input slot counter
+0x10-0x13  WA0-WA3      RW     0          beam A weight of subarray k: 7:0 wi,
+                                          15:8 wq (Q1.7)
+0x14-0x17  WB0-WB3      RW     0          beam B weights, as WA
+0x18       SHIFT        RW     0          3:0 beam A shift, 11:8 beam B shift
+0x19       DEPTH_A      RW     0          12:0 depth of beam A, 0 to 8,160
+0x1A       DEPTH_B      RW     0          12:0 depth of beam B, 0 to 8,160
+0x1B       INTERP       RW     0          3:0 interpolator phase
+0x1C       NCO_FREQ     RW     0          23:0 frequency word F
+0x1D       NCO_PHASE    RW     0          23:0 phase loaded at the APPLY slot
+0x1E       COMB_SHIFT   RW     5          2:0 combiner shift CS
+0x1F       ACC_LOG      RW     12         3:0 accumulation length, 8 to 12
+========= ============ ====== ========== =========================================
+
+STATUS bit 1 is high from the acceptance of a HANDOVER until wb reaches its
+target. Bit 2 is set once the input slot counter has reached FILL since the
+reset. The crossfade weight is sampled from the combiner and may lag it by a
+few cycles. ``update busy`` is high from the acceptance of
+an APPLY until its strobe has passed the combiner.
+
+Commands
+--------
+
+APPLY N makes every shadow register take effect from slot N. HANDOVER N
+starts the crossfade at slot N (specification, Combiner). A command takes
+effect only when its packet is well formed. The slot counter that "late" refers
+to is the SLOT register at the cycle in which the command's last word is
+accepted.
+
+An APPLY is refused when an earlier APPLY is still busy, when N is not a
+multiple of four, when N is late (N - SLOT, as a signed 32-bit number, is less
+than 64), and when ACC_LOG in the shadow differs from the one in force and N is
+not a multiple of the new length. A HANDOVER is refused when another is busy
+and when it is late by the same rule. A refused command changes nothing and
+adds one to the refused count.
+
+Conflicts and order
+-------------------
+
+================================== ================================================
+Case                                Outcome
+================================== ================================================
+WRITE while an APPLY is busy        the whole packet writes nothing; refused +1
+WRITE of a value out of range       that register keeps its value; refused +1
+(depth over 8,160, ACC_LOG outside  once per packet; the others are written
+8 to 12)
+WRITE or READ with an address       malformed: nothing written and no response;
+outside its readable or writable    malformed +1
+set, or length out of range
+Unknown opcode                      malformed +1
+``pkt_in_last`` before the last     malformed +1; a WRITE keeps the words already
+word that the length gives          written, a command does nothing
+No ``pkt_in_last`` on the last      malformed +1; the words up to and with the next
+word that the length gives          ``pkt_in_last`` are taken and dropped
+Read response and reports ready     a packet is sent whole; between packets a read
+together                            response goes first
+Several reports waiting             sent in the order of their accumulations
+Report FIFO full (4 reports)        the new report is dropped; dropped reports +1
+Second READ while a response is     after its header is taken, ``pkt_in_ready``
+waiting or being sent               stays low until the first response has gone
+READ of a shadow register           returns the shadow value, not the one in force
+================================== ================================================
+
+Writable addresses are 0x10 to 0x1F; readable ones are 0x00 to 0x03 and 0x10
+to 0x1F. A packet's range must lie wholly in the set.
+
+Reset
+-----
+
+``rst_n`` is sampled at each rising edge. Its minimum length is 8 cycles. While
+it is low, and in the cycles that the internal reset takes to clear,
+``pkt_in_ready``, ``pkt_out_valid`` and ``out_valid`` are low: they fall in the
+cycle after the first edge that samples ``rst_n`` low, so a word offered in
+that cycle is not taken. A word accepted at that first edge is dropped with the
+packet that it belongs to.
+
+Let edge c0 be the first edge that samples ``rst_n`` high again. The internal
+reset ends after edge c0 + 2.
+
+* Samples presented (``sample_en`` high) at edges before c0 + 2 are not
+  counted. Slot 0 is the first sample presented at or after edge c0 + 2.
+* ``pkt_in_ready`` is high in the cycle after edge c0 + 3 when the parser is
+  idle, and a word can be taken at that cycle's closing edge.
+* A packet that was cut by the reset is lost; the modem sends it again.
+* Reports wait for the fill: the first accumulation starts at the first
+  multiple of 2^ACC_LOG at or after slot 8,320.
+
+Reset returns every register to the value in the table, empties the report
+FIFO, stops any handover (wb returns to 0) and any update, and clears the
+counts.

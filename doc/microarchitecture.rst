@@ -1,0 +1,148 @@
+MENDON-HHC microarchitecture
+============================
+
+This note describes how the RTL in ``rtl/`` is divided into units, what passes
+between them, and the rules that keep the enable, the reset and the update
+strobes sample-exact. The arithmetic is in the specification and the ports in
+the interface specification.
+
+Units
+-----
+
+============== ======================= ===========================================
+Module          File                    Function
+============== ======================= ===========================================
+mendon          rtl/mendon.sv           top: units, port gating by the reset
+ingress         rtl/ingress.sv          port registers, enable clones, reset tree
+control         rtl/control.sv          packets, registers, slot counter, tags,
+                                        report FIFO, output packet arbiter
+beamformer      rtl/beamformer.sv       two beams, round and saturate to 8 bits
+align_buffer    rtl/align_buffer.sv     one beam's buffer, read window and taps
+sram_256x64     rtl/sram_256x64.sv      wrapper of fakeram_256x64
+interpolator    rtl/interpolator.sv     4-tap, 16-phase filter on beam B
+rotator         rtl/rotator.sv          NCO and complex rotation of beam B
+combiner        rtl/combiner.sv         A delay line, crossfade, output register
+correlator      rtl/correlator.sv       A delay and source register, B chain,
+                                        dump chain
+lag_cell        rtl/lag_cell.sv         one lag: products and accumulators
+estimator       rtl/estimator.sv        peak search, CORDIC, Doppler
+clock_gate      rtl/clock_gate.sv       wrapper of the kit's ICG cell
+============== ======================= ===========================================
+
+Every unit has the ports ``clk``, ``en``, ``rst`` and ``test_en``. ``en`` is
+its region's clone of the registered sample enable and ``rst`` its region's
+leaf of the reset tree (active high). A unit with datapath registers
+instantiates ``clock_gate`` with ``en | rst`` as enable and ``test_en`` as
+test enable, and clocks those registers on the gated clock. Registers that must
+load in every cycle use ``clk``.
+
+Enable and reset distribution
+-----------------------------
+
+``ingress`` holds twelve clones of the registered ``sample_en``, each a
+register with a keep attribute:
+
+====== ============================================
+Clone   Region
+====== ============================================
+0, 1    beamformer (beam A, beam B)
+2       alignment buffer A
+3       alignment buffer B
+4       interpolator
+5       rotator
+6       combiner
+7       estimator
+8-10    correlator (west, centre, east thirds)
+11      control
+====== ============================================
+
+The reset leaves follow the same numbering. The reset tree is the port
+register ``rst_n_q``, one middle register and the twelve leaves, so the
+internal reset ends after edge c0 + 2 (interface specification, Reset).
+``mendon`` ANDs ``pkt_in_ready``, ``pkt_out_valid`` and ``out_valid`` with
+``rst_n_q``.
+
+The tag bus
+-----------
+
+A 6-bit tag travels with every sample along the D = 0 timeline, through the
+same enabled stages as the data and around the memories with the latency that
+depth 0 gives. ``control`` drives it for the sample at the beamformer's input,
+and each unit delays it by its own latency.
+
+===== ========== ===================================================
+Bit    Name       Meaning for the sample's slot n
+===== ========== ===================================================
+0      apply      an APPLY names slot n: take the shadow settings
+1      handover   a HANDOVER names slot n: start the crossfade
+2      acc        an accumulation starts at slot n
+3      fill       n >= FILL: the output sample may be given out
+5:4    phase      n mod 4
+===== ========== ===================================================
+
+A unit takes its new settings from the shadow registers in the enabled cycle
+in which the apply bit stands at the stage that uses them. The shadow
+registers are locked until the apply bit has passed the combiner, so they hold
+still while the bit travels.
+
+Signals between gated and free-running logic
+--------------------------------------------
+
+A gated register holds its value through a gap. Free-running logic that reads
+a strobe or a valid bit from it counts it only in a cycle in which the
+region's ``en`` is high, which is the last cycle of that value. Every such
+signal is made a one-cycle pulse at its source (``out_valid``, the report
+strobe, the apply and handover done strobes). In the other direction, a
+request from free-running logic is held in a register until the gated logic
+takes it in an enabled cycle, and cleared in that cycle.
+
+Pipeline
+--------
+
+======================================= ========== ===============================
+Path                                     Latency    Note
+======================================= ========== ===============================
+ingress                                  1          port registers
+beamformer                               4          ``BF_LAT``
+align_buffer, input to taps at D = 0     ``BUF_LAT`` packing, write, read, window,
+                                                    lane select
+interpolator                             3          ``INT_LAT``
+rotator                                  4          ``ROT_LAT``
+combiner, input to output register       4          multiply 2, sum and round 1,
+                                                    output register 1
+======================================= ========== ===============================
+
+The combiner delays beam A by ``INT_LAT + ROT_LAT`` and hands the aligned
+``a`` and ``b`` to the correlator with their tag.
+
+Inter-unit signals
+------------------
+
+==================== ======================== =================================
+Signal                From, to                 Content
+==================== ======================== =================================
+``sub_i``, ``sub_q``  ingress, beamformer      4 x 10 bits each, port registers
+``tag``               control, beamformer      tag of the sample in the port
+                                               registers, valid when ``en``
+beam A, beam B        beamformer, buffers      8-bit I and Q, with the tag
+taps                  buffer B, interpolator   4 x (8-bit I, Q), with the tag
+``a_in``              buffer A, combiner       tap 1 of buffer A (x[s - D_A])
+``u``                 interpolator, rotator    8-bit I and Q, with the tag
+``b``                 rotator, combiner        8-bit I and Q, with the tag
+corr ``a``, ``b``     combiner, correlator     aligned beams, with the tag
+dump stream           correlator, estimator    one lag per enabled cycle,
+                                               21-bit I and Q, lag order
+report                estimator, control       fields and a one-cycle strobe
+status                combiner, control        wb, fading, apply and handover
+                                               done strobes
+shadow settings       control, units           the writable registers
+==================== ======================== =================================
+
+Memories
+--------
+
+``sram_256x64`` wraps one fakeram_256x64. Its clock is the beam's gated clock,
+so a gap gives the macro no edge. The project's own simulation model of the
+macro (``tb/fakeram_256x64.sv``) writes true words and makes the read data
+unknown after an edge with ``ce_in`` low, so a clock edge that the design
+should not give shows up as unknown data.

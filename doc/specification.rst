@@ -1,0 +1,397 @@
+MENDON-HHC specification
+========================
+
+MENDON-HHC is the dual-beam hitless handover combiner of a LEO user terminal's
+baseband chip. It forms two beams from four subarray streams, the serving beam
+(A) and the next-satellite beam (B), aligns them in two elastic buffers,
+corrects B in delay, Doppler and phase, and crossfades the output from A to B
+at a commanded sample so that a satellite handover loses and repeats no
+sample. A correlator measures the residual lag, phase and Doppler between the
+beams and reports them to the modem.
+
+The block is one flat level named ``mendon`` in ASAP7, closed at 1.44 GHz
+(694 ps) at SS, 0.63 V, 100 C. It holds sixteen fakeram_256x64 macros and about
+82,000 standard cells. Ports, registers and packets are in the interface
+specification (``doc/interface.rst``). This document fixes the arithmetic and
+the timing rules that verification needs, and the plan for the floorplan,
+clock and power.
+
+Samples and slots
+-----------------
+
+The front end presents one sample of each subarray in every cycle in which
+``sample_en`` is high. We call such a cycle an enabled cycle, and number the
+enabled cycles after a reset from 0. Sample n of every stream is the one
+presented in enabled cycle n, and n is also its *slot*.
+
+Every datapath register, accumulator and buffer pointer advances exactly once
+per enabled cycle, so the whole block is a fixed-latency pipeline in enabled
+cycles. A slot therefore names one point of the datapath at every stage. All
+settings, commands and reports name slots, counted at the input port:
+
+* a setting that applies from slot N acts on input sample N in the beamformer
+  and on output sample N after the alignment buffers, whatever the depths;
+* output sample s is the one that leaves the block in the same relative
+  position as input sample s would with both depths at zero.
+
+The slot counter is 32 bits wide and wraps. Comparisons of a commanded slot
+with the counter are made on the difference, taken as a signed 32-bit number.
+
+Arithmetic conventions
+----------------------
+
+All samples and weights are two's complement. Two operations recur:
+
+``rnd(v, k)``
+  v divided by 2^k, rounded to nearest with ties away from zero. For k = 0 it
+  is v. For k > 0 it equals ``(v + 2^(k-1) - (v < 0 ? 1 : 0)) >>> k``, with an
+  arithmetic shift.
+
+``sat(v, w)``
+  v limited to the w-bit range, -2^(w-1) to 2^(w-1) - 1.
+
+Beamformer
+----------
+
+The subarray samples are ``x_k = sub{k}_i + j sub{k}_q``, 10-bit signed, k = 0
+to 3. Each beam b (A or B) has four complex weights ``w_bk = wi + j wq`` of
+8 bits each in Q1.7, and a shift ``sh_b`` of 0 to 15.
+
+::
+
+    y_b[n]   = sum over k of w_bk * x_k[n]         (complex, 21-bit signed)
+    beam_b[n] = sat(rnd(Re y_b, sh_b), 8) + j sat(rnd(Im y_b, sh_b), 8)
+
+The sum cannot overflow 21 bits (|x| <= 512, |w| <= 128). A shift of 10
+brings a unit weight on one subarray back to the input's scale, less two
+bits.
+
+Alignment buffers
+-----------------
+
+Each beam is written into its own buffer of eight single-port 256x64 macros.
+A 64-bit word holds four consecutive samples of one beam, sample 4m + i in
+bits ``16i+15:16i`` (I in the low byte, Q in the high byte). Word m is held in
+macro ``m mod 8`` at row ``(m / 8) mod 256``, so a buffer holds 2,048 words,
+8,192 samples.
+
+The depth D of a beam is the delay that the modem programs above the buffer's
+least delay. It ranges from 0 to **8,160** samples (``D_MAX``). The buffer
+keeps 8,192 samples, and a read at the largest depth must still find the four
+taps of the interpolator and the two words that are read ahead of them. The
+32 samples (8 words) between ``D_MAX`` and the capacity cover those three words
+and the write pipeline, with margin. A write of a larger depth is refused
+(see the interface specification).
+
+For output slot s the buffers deliver
+
+::
+
+    a[s] = beam_A[s - D_A(s)]
+    t_j[s] = beam_B[s - D_B(s) + 1 - j],  j = 0..3     (taps of the interpolator)
+
+where ``D_A(s)`` and ``D_B(s)`` are the depths in force for slot s. Every beam
+sample is therefore used exactly once while a depth is constant, and a depth
+step of one repeats or skips exactly one sample.
+
+Access schedule. Per beam there is one word write and at most three word reads
+per four enabled cycles. A word is written in the enabled cycle after its last
+sample has been packed. Reads use the other three phases of the slot counter
+modulo 4, so no macro sees two accesses in one cycle. A depth change is taken
+only at a slot that is a multiple of four (an APPLY for another slot is
+refused). In the four enabled cycles before such a slot the buffer reads the
+three words that the new depth needs, so the first slot under the new depth
+already has all of its taps.
+
+The macros' clock pins are behind the beam's clock gate, which is enabled in
+enabled cycles only (and during reset). A gap therefore gives a macro no clock
+edge, and its read data holds.
+
+Interpolator
+------------
+
+Beam B passes a 4-tap Lagrange interpolator with 16 fractional phases. Phase
+p (0 to 15) delays the beam by p/16 of a sample. Its coefficients are the
+cubic Lagrange basis at mu = p/16 on the tap positions -1, 0, 1 and 2,
+multiplied by 256 and rounded to nearest with ties away from zero, as 10-bit
+signed numbers:
+
+====== ===== ===== ===== =====
+p       c0    c1    c2    c3
+====== ===== ===== ===== =====
+0       0     256   0     0
+1       -5    247   16    -3
+2       -9    236   34    -5
+3       -12   224   52    -8
+4       -14   210   70    -10
+5       -15   195   89    -12
+6       -16   179   107   -14
+7       -16   162   126   -15
+8       -16   144   144   -16
+9       -15   126   162   -16
+10      -14   107   179   -16
+11      -12   89    195   -15
+12      -10   70    210   -14
+13      -8    52    224   -12
+14      -5    34    236   -9
+15      -3    16    247   -5
+====== ===== ===== ===== =====
+
+with ``c0 = -mu(mu-1)(mu-2)/6``, ``c1 = (mu+1)(mu-1)(mu-2)/2``,
+``c2 = -(mu+1)mu(mu-2)/2`` and ``c3 = (mu+1)mu(mu-1)/6``. Rows need not sum to
+exactly 256. I and Q are filtered alike:
+
+::
+
+    u[s] = sat(rnd(sum over j of c_j(p(s)) * t_j[s], 8), 8)
+
+Phase 0 passes ``beam_B[s - D_B]`` unchanged. The tap ``t_0`` one sample ahead
+of it is the interpolator's centre, which the RTL provides by delaying both
+beams by one more slot.
+
+NCO rotator
+-----------
+
+The rotator turns the interpolated beam by the NCO's phase. The NCO has a
+24-bit phase accumulator ``theta`` and a 24-bit frequency word F. An APPLY at
+slot N loads the phase setting: ``theta(N) = NCO_PHASE`` and
+``theta(s+1) = theta(s) + F mod 2^24``. After reset theta and F are zero.
+
+The table phase is ``q = theta[23:12]``. A quarter-wave table of 1,024 entries
+holds ``T[i] = floor(2047 sin(2 pi (i + 0.5) / 4096) + 0.5)``, 12-bit signed
+values from 2 to 2047. With ``h = q[11:10]`` and ``i = q[9:0]``:
+
+===== =============== ===============
+h      sin             cos
+===== =============== ===============
+0      T[i]            T[1023 - i]
+1      T[1023 - i]     -T[i]
+2      -T[i]           -T[1023 - i]
+3      -T[1023 - i]    T[i]
+===== =============== ===============
+
+::
+
+    b[s] = sat(rnd(u_i cos - u_q sin, 11), 8) + j sat(rnd(u_i sin + u_q cos, 11), 8)
+
+A positive F turns the beam counter-clockwise. Note that phase zero gives a
+gain of 2047/2048 and a turn of about 0.05 degrees, because of the half-step
+offset of the table.
+
+Combiner
+--------
+
+The combiner mixes ``a[s]`` and ``b[s]`` with the crossfade weight
+``wb(s)``, 0 to 128, and ``wa = 128 - wb``:
+
+::
+
+    out[s] = sat(rnd(wa * a[s] + wb * b[s], CS), 10)       (I and Q alike)
+
+CS is the combiner shift, 0 to 7, 5 after reset. With CS = 5 a single beam
+leaves at four times its 8-bit value, and smaller shifts can saturate.
+
+Crossfade. After reset wb is 0 (serving beam only). A HANDOVER command names
+a start slot N, a direction (towards B, wb = 128, or towards A, wb = 0) and a
+step period P (0 to 65,535). At slot N the weight takes one step of 1 towards
+the target, and it takes another step every P + 1 slots until it equals the
+target:
+
+::
+
+    wb(s) = w0 + d * min(|target - w0|, 1 + floor((s - N) / (P + 1)))   for s >= N
+
+with w0 the weight before N and d the direction. The fade from one beam to the
+other takes 128 (P + 1) slots. A command to the target that wb already has
+changes nothing and ends at once.
+
+One handover is handled at a time. A HANDOVER command is refused, and counted,
+when another is pending or fading, and when it is late: its start lies less
+than 64 slots after the input slot counter at the moment that its last word
+is accepted. The modem issues commands with more margin than that, and the
+testbench keeps at least 1,000 slots either way of the limit.
+
+Correlator
+----------
+
+The correlator compares the two beams at the combiner's inputs, ``a[s]`` and
+``b[s]``, by their top four bits, ``a4 = a >>> 4`` and ``b4 = b >>> 4``
+(signed, -8 to 7). It has LAGS lag cells, k = 0 to LAGS - 1. For LAGS >= 64,
+cell k holds lag ``l = k - LAGS/2``, and one accumulation covers the window
+from -LAGS/2 to LAGS/2 - 1. Cell k accumulates
+
+::
+
+    C_k = sum over s in the accumulation of a4[s - LAGS/2] * conj(b4[s - k])
+
+into 21-bit I and Q accumulators (real and imaginary parts). A peak at lag l
+means that beam B leads beam A by l samples, ``b[s] ~ a[s + l] e^(j phi)``:
+raising D_B by l aligns them. Lag 0 is equal content at the combiner's inputs.
+
+Below 64 lags (LAGS from 20 up, even), the 64-lag window takes
+``K = ceil(64/LAGS)`` accumulations. Accumulation j uses window index
+``i = j mod K``, delays B by ``i * LAGS`` more, and cell k then holds lag
+``k + i * LAGS - 32``. Such a build misses the estimate rate. This build uses
+LAGS = 64 (see Size below).
+
+An accumulation covers ``2^ACC_LOG`` slots, ACC_LOG from 8 to 12 (12 after
+reset, 4,096 slots), and starts at every slot that is a multiple of
+``2^ACC_LOG`` once the block has filled (see Reset and fill). Accumulations
+follow each other with no gap. A change of ACC_LOG takes effect with an APPLY,
+whose slot must then be a multiple of the new length.
+
+Estimator
+---------
+
+At the end of each accumulation the estimator searches the cells in lag order
+for the largest magnitude ``|I| + |Q|`` (22 bits). On a tie the lowest lag
+wins. The report carries:
+
+* lag: the peak's lag, signed 8 bits;
+* magnitude: the peak's ``|I| + |Q|``;
+* phase: the angle of the peak's (I, Q), 16-bit unsigned in units of 2^-16 of
+  a turn, computed by the CORDIC below;
+* Doppler: the phase minus the previous accumulation's phase, modulo 2^16, as a
+  signed 16-bit number of 2^-16 turns per accumulation; it is marked valid when
+  an earlier accumulation exists since the last reset (whether or not its
+  report was dropped);
+* slot: the first slot of the accumulation;
+* window index i (0 for LAGS >= 64).
+
+CORDIC. With (x, y) the peak's (I, Q) in 24-bit signed arithmetic: if x < 0,
+take (x, y) = (-x, -y) and z = 32,768, else z = 0. Then for i = 0 to 13: if
+y >= 0, (x, y) = (x + (y >>> i), y - (x >>> i)) and z = z + A[i], else
+(x, y) = (x - (y >>> i), y + (x >>> i)) and z = z - A[i]. Both new values are
+computed from the old pair. A = 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41,
+20, 10, 5, 3, 1 (``atan(2^-i) / 2 pi * 65536``, rounded). The phase is z
+modulo 2^16. An accumulation of zero gives the phase that these steps give.
+
+Reset and fill
+--------------
+
+``rst_n`` is synchronous and active low. Its port register drives a reset
+tree of registers, so the internal reset follows the pin by three cycles. The
+minimum reset length is **8 cycles**, enough for the tree (3) and two more,
+with margin. Reset clears all control state: packet parser, registers,
+counters, update and handover state, report FIFO and the NCO. Datapath
+registers and the buffers keep whatever they hold.
+
+Reset reaches gated registers even in an enabled-cycle gap, because every clock
+gate is also enabled while the internal reset is asserted.
+
+The interface specification gives the port behaviour around reset. After
+reset the buffers hold no valid samples, so the output is held back:
+``out_valid`` stays low for output slots below ``FILL`` = 8,320, and the
+first accumulation starts at the first multiple of 2^ACC_LOG at or after FILL.
+FILL covers the largest depth, the interpolator's taps and the correlator's
+delay lines (8,160 + 3 + 128 rounded up).
+
+Latency and throughput
+----------------------
+
+Latency is counted from the cycle in which a sample stands at the subarray
+port with ``sample_en`` high to the cycle in which the same sample's output
+stands at the output port with ``out_valid`` high, with the enable held high
+and both depths at 0. The limit is 28 cycles. The pipeline is:
+
+=============================================== ======
+Stage                                            Cycles
+=============================================== ======
+Input registers                                  1
+Beamformer: multiply 2, sums 1, round 1          4
+Packing register and the word's last sample      1 + 3
+Write register to the far buffer                 1
+SRAM write and read at D = 0                     2
+Read register (window) and lane select           2
+Interpolator centre                              1
+Interpolator: multiply 2, sum and round 1        3
+NCO rotator: table 1, multiply 2, round 1        4
+Combiner: multiply 2, sum and round 1            3
+Output register                                  1
+Total                                            27
+=============================================== ======
+
+The RTL may move a cycle between stages. Beam A waits in a delay line of the
+interpolator's and rotator's length, so both beams reach the combiner with the
+same slot.
+
+Throughput is one output sample per enabled cycle, and one full-window estimate
+(LAGS >= 64) every 2^ACC_LOG slots. The testbench measures
+``samples_per_enable`` (output samples over enabled input cycles once the
+pipeline has filled), ``samples_per_estimate`` and ``latency_cycles``.
+
+Updates
+-------
+
+Settings are written into shadow registers by WRITE packets, and take effect
+with an APPLY command that names a slot N, a multiple of four. The APPLY
+starts a strobe that enters the pipeline with input sample N and travels with
+it, frozen by the enable like the data, and around the memories with the
+latency that depth 0 gives. Each unit takes its new settings from the shadow
+registers when the strobe reaches it. So every setting applies from slot N, in
+the sense of Samples and slots above.
+
+While an APPLY is pending or its strobe is in the pipeline, the shadow
+registers are locked: a WRITE to them, and another APPLY, are refused and
+counted. The lock ends when the strobe has passed the combiner. A HANDOVER
+command uses its own strobe and its own locked parameters, so it can overlap
+an APPLY.
+
+Size
+----
+
+LAGS sets the size, planned at 64 and accepted from 20 to 72. The first
+synthesis counts the cells. It is then set between 64 and 72 to come nearest
+82,000, or left at 64 if 64 is already over. The runs record gives the count.
+
+Floorplan
+---------
+
+The core is about 277 x 139 um, a rectangle of about 2:1 with its long side
+south, at 63% utilization of cells, taps and macros. The outline is fixed at
+RTL freeze from the measured area.
+
+* The macros sit against the north edge in two clusters of eight, beam A in the
+  north-west and beam B in the north-east, each two rows of four. Macros face in
+  pairs (MY, then R0), so that the pins of two macros share a channel of about
+  10 um. No macro is turned by 90 degrees, because its pins are on M4.
+* The bank mux, write registers and hold buffers sit in the channels. The
+  floorplan script places a tap at both ends of every channel row, which the
+  stock tap insertion leaves without taps.
+* The correlator fills the middle between the clusters in lag order, with the
+  A source register at its centre.
+* Along the south edge, west to east: the beamformer behind the subarray pins,
+  combiner and estimator in the middle behind the output pins, interpolator and
+  rotator under the B cluster, control behind the packet pins.
+* Scan ports are on the west edge.
+
+Clocking
+--------
+
+There is one clock, ``clk``, entering at the middle of the south edge, in two
+modes: ``func`` at 694 ps and ``shift`` at 5 ns. ``sample_en`` is registered at
+the port by twelve clone registers, one per region, kept apart in synthesis
+and never pipelined. Each clone enables its region's clock gates, ORed with the
+region's reset, so every datapath register and macro advances or freezes in
+the cycle after the enable was registered. Registers that load every cycle
+(port registers, enable clones, reset tree, packet side) hang on the tree
+without a gate. No gate has a constant enable or test enable. Clock gates take
+``scan_en`` on their test enable.
+
+The skew target is 60 ps over every sink, macros included, with port registers
+within 30 ps of the mean arrival. The 694 ps period leaves 694 - 310 - 21 =
+363 ps from the ``sample_en`` pin to the farthest clone.
+
+Scan
+----
+
+Scan is full, with 16 chains of balanced length stitched by location after the
+first global placement. ``scan_in``, ``scan_out`` and ``scan_en`` are on the
+west edge. The macros are not on the chains.
+
+Power
+-----
+
+Rails are on M1 and M2, straps on M5 and M6, carried by via stacks through M7 to
+an M8 and M9 mesh. The block's supply pins are the M9 straps. Signals route on
+M1 to M7. Static IR drop is held to 3% per rail at SS, with 3 mW for each macro.
