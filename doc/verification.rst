@@ -40,10 +40,17 @@ All numbers are hexadecimal without a prefix, separated by single spaces.
   ``(got ^ word) & mask`` is zero. ``R`` marks a reset as in ``out.hex``; a
   report may be left out at the end of an epoch.
 
+``ready.txt``
+  Lines ``cycle pct`` in decimal: from that cycle on, ``pkt_out_ready`` is high
+  in ``pct`` percent of the cycles.
+
 The testbench runs until ``stim.hex`` ends, then 400 more cycles with the
 enable low, and fails if an expected sample, report or response is missing or
-an unexpected one comes. ``+ready_pct=N`` holds ``pkt_out_ready`` high in N% of
-the cycles (a fixed pseudo-random pattern, ``+seed=S``).
+an unexpected one comes. The end of the run closes the last epoch like a reset:
+up to 32 samples and one report may be left out there, because they are still
+in the pipeline when the enable stops. ``+ready_pct=N`` overrides
+``ready.txt`` and holds ``pkt_out_ready`` high in N% of the cycles (a fixed
+pseudo-random pattern, ``+seed=S``).
 
 Runs
 ----

@@ -1,0 +1,169 @@
+MENDON-HHC design review
+========================
+
+The plan was reviewed against the requirements before design work, by working
+concrete cases through it. Each finding below changed the plan, and each names
+the test or run that covers it. A second reading of the plan added the cases
+S1 to S5. The column "Status" says what has been run.
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 17 10
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+     - Status
+   * - R1
+     - high
+     - A buffer read in an enabled cycle followed by a gap: the macro sees an
+       edge with ``ce_in`` low, its read data goes unknown, and the next
+       enabled edge loads it, losing four samples.
+     - The macros are clocked by the beam's gated clock, so a gap gives them no
+       edge. The project's macro model makes the read data unknown after an
+       edge with ``ce_in`` low, so the fault cannot hide.
+     - bench run ``gaps``; gate simulation in sign-off
+     - planned
+   * - R2
+     - high
+     - With A broadcast and B shifted, the cells only see B ahead of A, and the
+       interpolator's centre puts the equal-depth peak at lag -1, outside the
+       window.
+     - A is delayed by LAGS/2 ahead of its source register; the window is
+       -LAGS/2 to LAGS/2 - 1 with lag 0 at equal content. The A delay line
+       includes the interpolator's centre.
+     - bench runs ``lags`` and ``handover``
+     - planned
+   * - R3
+     - medium
+     - The latency table counted a word's last sample, not its first, and left
+       out the interpolator's centre.
+     - Depth is counted above the buffer's minimum; the table is recounted
+       (specification, Latency and throughput).
+     - bench run ``latency`` at D = 0 and 4k+1 to 4k+3
+     - planned
+   * - R4
+     - medium
+     - A depth and an interpolator phase applied in the same cycle act on
+       different samples.
+     - Every update names its slot, and its strobe travels with that sample
+       (the tag bus).
+     - bench run ``depthstep``
+     - planned
+   * - R5
+     - high
+     - Clock gates with a constant enable and ``scan_en`` held at 1 leave
+       registers and shift paths untimed, and shift hold fails at FF.
+     - No gate has a constant enable. Registers that load every cycle are
+       ungated. The flow's SDC leaves ``scan_en`` free; sign-off holds it at 0
+       in ``func`` only.
+     - no unconstrained endpoint after the tree; shift hold at FF in sign-off
+     - planned
+   * - R6
+     - medium
+     - Gating ``pkt_in_ready`` from the reset pin cannot meet 350 + 350 + 21 ps;
+       through the tree, ready stays high for a few cycles of reset; after
+       reset, stale buffer data reaches the outputs.
+     - The three outputs are ANDed with the reset's port register. The minimum
+       reset length is 8 cycles. The fill holds ``out_valid`` and reports back.
+     - bench run ``reset``; four-state reset check
+     - planned
+   * - R7
+     - medium
+     - A read phase that follows D mod 4 meets the write phase in one macro
+       for some depths.
+     - Reads at fixed phases, a window of words, lanes chosen by D mod 4. The
+       largest D (8,160) is derived in the specification.
+     - bench run ``dsweep``; an assertion in the buffer that no macro gets two
+       accesses in a cycle
+     - planned
+   * - R8
+     - high
+     - Channel rows between macros are too short for the stock tap script, so
+       they fail the tap distance rule.
+     - The floorplan script places a tap at both ends of every channel row.
+     - ``signoff --early`` on the placed design; the floorplan check in CI
+     - planned
+   * - R9
+     - medium
+     - A one-cycle 8x10 multiply in the combiner cannot meet the period on
+       this kit.
+     - Every multiply takes two cycles.
+     - trial synthesis and placement at 694 ps
+     - planned
+   * - R10
+     - medium
+     - The first area budget left too little area per cell.
+     - About 0.11 um2 a cell and a core of about 277 x 139 um; the outline is
+       fixed from the measured area at RTL freeze.
+     - first synthesis and placement
+     - planned
+   * - S1
+     - high
+     - A depth change in traffic: the read register holds words of the old
+       depth, so old samples repeat and a word is skipped, and the
+       interpolator's taps still hold old-depth samples.
+     - A depth change is taken only at a slot that is a multiple of four. The
+       buffer reads the new depth's three words in the free phases before that
+       slot, and the taps come from the window, not from a shift register.
+     - bench run ``depthstep``
+     - planned
+   * - S2
+     - high
+     - A reset that lies wholly inside an enable gap: the gated control state
+       gets no clock edge and keeps its old state.
+     - Every clock gate is also enabled by its region's reset.
+     - bench run ``reset``
+     - planned
+   * - S3
+     - high
+     - A valid bit frozen by a gap is taken again by free-running logic, so the
+       modem sees a sample several times, and a report is written repeatedly.
+     - ``out_valid`` is high once per output sample. Every strobe from gated to
+       free-running logic is counted only in a cycle with the enable high, and
+       requests the other way are held until an enabled cycle.
+     - bench checks of its own (``out_valid`` once per enabled cycle), runs
+       ``gaps`` and ``packets``
+     - planned
+   * - S4
+     - medium
+     - A write to a shadow register while an earlier update's strobe is still
+       travelling changes the settings that the strobe applies later.
+     - The shadow registers are locked from an APPLY until its strobe has
+       passed the combiner. Writes and a second APPLY are refused and counted.
+     - bench run ``packets``
+     - planned
+   * - S5
+     - medium
+     - A commanded sample number means different samples of A and B when their
+       depths differ.
+     - Every command names a slot on the D = 0 timeline, and its strobe goes
+       around the memories with the D = 0 latency (specification, Samples and
+       slots).
+     - bench runs ``handover`` and ``depthstep``
+     - planned
+
+Not adopted
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 55
+
+   * - ID
+     - Proposal
+     - Reason
+   * - N1
+     - Set the locked cell count to 82,000.
+     - The locked value is a ceiling on synthesis, at twice the estimate,
+       because settings alone move the count by about half. The planned size is
+       tracked by the project's own count and reached through LAGS.
+   * - N2
+     - Add a goal on the sign-off clock skew figure.
+     - That figure leaves out the macros' clock pins. The project's own script
+       measures skew over every sink against 60 ps.

@@ -1,0 +1,814 @@
+import bisect
+import math
+from fractions import Fraction
+
+FILL = 8320
+D_MAX = 8160
+LAGS = 64
+MASK32 = 0xFFFFFFFF
+
+# Margins the model demands before it trusts a decision that depends on the
+# exact cycle of an event inside the block.
+LATENCY_RANGE = (18, 34)         # enabled cycles from input slot to the combiner
+REPORT_RANGE = (20, 300)         # enabled cycles after the end of an accumulation
+LATE_MARGIN = 1000               # slots either way of the late limit
+READ_QUIET = 48                  # cycles after a READ with no other packet
+READ_QUIET_SLOW = 400            # the same under backpressure
+READY_MARGIN = 200               # cycles between a ready change and a report window
+RESET_MARGIN = 40                # cycles between a READ and the next reset
+
+REG_ID, REG_STATUS, REG_COUNTS, REG_SLOT = 0x00, 0x01, 0x02, 0x03
+REG_WA, REG_WB = 0x10, 0x14
+REG_SHIFT, REG_DEPTH_A, REG_DEPTH_B, REG_INTERP = 0x18, 0x19, 0x1A, 0x1B
+REG_NCO_FREQ, REG_NCO_PHASE, REG_COMB_SHIFT, REG_ACC_LOG = 0x1C, 0x1D, 0x1E, 0x1F
+
+OP_WRITE, OP_READ, OP_APPLY, OP_HANDOVER = 0x01, 0x02, 0x03, 0x04
+OP_READ_RESP, OP_REPORT = 0x82, 0x90
+
+WRITABLE = range(0x10, 0x20)
+READABLE = set(range(0x00, 0x04)) | set(WRITABLE)
+
+FIELD_MASK = {addr: 0xFFFF for addr in range(0x10, 0x18)}
+FIELD_MASK.update({
+    REG_SHIFT: 0x0F0F,
+    REG_DEPTH_A: 0x1FFF,
+    REG_DEPTH_B: 0x1FFF,
+    REG_INTERP: 0xF,
+    REG_NCO_FREQ: 0xFFFFFF,
+    REG_NCO_PHASE: 0xFFFFFF,
+    REG_COMB_SHIFT: 0x7,
+    REG_ACC_LOG: 0xF,
+})
+
+RESET_VALUES = {addr: 0 for addr in WRITABLE}
+RESET_VALUES[REG_COMB_SHIFT] = 5
+RESET_VALUES[REG_ACC_LOG] = 12
+
+CORDIC_ANGLES = (8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1)
+
+
+class AmbiguousTiming(Exception):
+    pass
+
+
+# ARITHMETIC
+
+def rnd(value, shift):
+    if shift == 0:
+        return value
+    return (value + (1 << (shift - 1)) - (1 if value < 0 else 0)) >> shift
+
+
+def sat(value, width):
+    high = (1 << (width - 1)) - 1
+    return max(-high - 1, min(high, value))
+
+
+def signed(value, width):
+    value &= (1 << width) - 1
+    return value - (1 << width) if value >> (width - 1) else value
+
+
+def round_away(fraction):
+    magnitude = abs(fraction)
+    whole = int(magnitude + Fraction(1, 2))
+    return whole if fraction >= 0 else -whole
+
+
+def lagrange_row(phase):
+    mu = Fraction(phase, 16)
+    basis = (
+        -mu * (mu - 1) * (mu - 2) / 6,
+        (mu + 1) * (mu - 1) * (mu - 2) / 2,
+        -(mu + 1) * mu * (mu - 2) / 2,
+        (mu + 1) * mu * (mu - 1) / 6,
+    )
+    return tuple(round_away(256 * c) for c in basis)
+
+
+COEFFICIENTS = tuple(lagrange_row(p) for p in range(16))
+
+SINE_TABLE = tuple(
+    math.floor(2047 * math.sin(2 * math.pi * (i + 0.5) / 4096) + 0.5)
+    for i in range(1024))
+
+
+def sin_cos(theta):
+    q = (theta >> 12) & 0xFFF
+    half, index = q >> 10, q & 0x3FF
+    low, high = SINE_TABLE[index], SINE_TABLE[1023 - index]
+    return ((low, high), (high, -low), (-low, -high), (-high, low))[half]
+
+
+def beamform(x, weights, shift):
+    real = imag = 0
+    for k in range(4):
+        wi, wq = weights[k]
+        xi, xq = x[2 * k], x[2 * k + 1]
+        real += wi * xi - wq * xq
+        imag += wi * xq + wq * xi
+    return sat(rnd(real, shift), 8), sat(rnd(imag, shift), 8)
+
+
+def interpolate(taps, phase):
+    row = COEFFICIENTS[phase]
+    real = sum(c * t[0] for c, t in zip(row, taps))
+    imag = sum(c * t[1] for c, t in zip(row, taps))
+    return sat(rnd(real, 8), 8), sat(rnd(imag, 8), 8)
+
+
+def rotate(u, theta):
+    sine, cosine = sin_cos(theta)
+    real = u[0] * cosine - u[1] * sine
+    imag = u[0] * sine + u[1] * cosine
+    return sat(rnd(real, 11), 8), sat(rnd(imag, 11), 8)
+
+
+def combine(a, b, wb, shift):
+    wa = 128 - wb
+    return (sat(rnd(wa * a[0] + wb * b[0], shift), 10),
+            sat(rnd(wa * a[1] + wb * b[1], shift), 10))
+
+
+def crossfade(w0, target, period, start, slot):
+    if slot < start or target == w0:
+        return w0
+    direction = 1 if target > w0 else -1
+    steps = min(abs(target - w0), 1 + (slot - start) // (period + 1))
+    return w0 + direction * steps
+
+
+def cordic(x, y):
+    x, y = signed(x, 24), signed(y, 24)
+    z = 0
+    if x < 0:
+        x, y, z = signed(-x, 24), signed(-y, 24), 32768
+    for i, angle in enumerate(CORDIC_ANGLES):
+        if y >= 0:
+            x, y = signed(x + (y >> i), 24), signed(y - (x >> i), 24)
+            z += angle
+        else:
+            x, y = signed(x - (y >> i), 24), signed(y + (x >> i), 24)
+            z -= angle
+    return z & 0xFFFF
+
+
+def estimate(cells, lags):
+    best = None
+    for k, (real, imag) in enumerate(cells):
+        magnitude = abs(real) + abs(imag)
+        if best is None or magnitude > best[1]:
+            best = (k, magnitude)
+    k, magnitude = best
+    return k, magnitude, cordic(*cells[k])
+
+
+# SETTINGS
+
+class Settings:
+    def __init__(self, registers):
+        def weights(base):
+            return tuple((signed(registers[base + k], 8), signed(registers[base + k] >> 8, 8))
+                         for k in range(4))
+        self.weights_a = weights(REG_WA)
+        self.weights_b = weights(REG_WB)
+        self.shift_a = registers[REG_SHIFT] & 0xF
+        self.shift_b = (registers[REG_SHIFT] >> 8) & 0xF
+        self.depth_a = registers[REG_DEPTH_A]
+        self.depth_b = registers[REG_DEPTH_B]
+        self.phase = registers[REG_INTERP]
+        self.freq = registers[REG_NCO_FREQ]
+        self.nco_phase = registers[REG_NCO_PHASE]
+        self.comb_shift = registers[REG_COMB_SHIFT]
+        self.acc_log = registers[REG_ACC_LOG]
+
+
+class Schedule:
+    """Values keyed by the slot from which they hold."""
+
+    def __init__(self, initial):
+        self.starts = [0]
+        self.values = [initial]
+
+    def add(self, slot, value):
+        self.starts.append(slot)
+        self.values.append(value)
+
+    def at(self, slot):
+        return self.values[bisect.bisect_right(self.starts, slot) - 1]
+
+
+# TIMELINE OF ONE RESET EPOCH
+
+class Epoch:
+    def __init__(self, index, reset_edge, first_high):
+        self.index = index
+        self.reset_edge = reset_edge
+        self.first_high = first_high
+        self.end_edge = None           # next reset edge, or the end of the run
+        self.slot_cycles = []          # edge at which each slot was presented
+        self.samples = []
+        self.applies = []              # (slot, Settings)
+        self.handovers = []            # (slot, target, period)
+        self.reads = []
+        self.outputs = []
+        self.reports = []
+        self.responses = []
+
+    def slots_before(self, cycle):
+        return bisect.bisect_left(self.slot_cycles, cycle)
+
+    def cycle_of(self, slot):
+        if slot < 0:
+            return self.first_high
+        if slot < len(self.slot_cycles):
+            return self.slot_cycles[slot]
+        return math.inf
+
+
+# THE BLOCK
+
+class Mendon:
+    def __init__(self, lags=LAGS):
+        if lags % 2 or lags < 20:
+            raise ValueError("LAGS must be even and at least 20")
+        self.lags = lags
+
+    # ENTRY
+    def run(self, stim, packets, ready=((0, 100),), tail=400):
+        self.stim = stim
+        self.ready = sorted(ready)
+        self.end_cycle = len(stim) + tail
+        self._find_epochs()
+        self._parse_packets(packets)
+        for epoch in self.epochs:
+            self._datapath(epoch)
+        self._report_fifo()
+        for epoch in self.epochs:
+            self._finish_reads(epoch)
+        return self.epochs
+
+    # RESETS AND SLOTS
+    def _find_epochs(self):
+        stim = self.stim
+        if not stim or stim[0][0] != 0:
+            raise ValueError("stimulus must open with rst_n low")
+        self.epochs = []
+        reset_edge = 0
+        epoch = None
+        for cycle, line in enumerate(stim):
+            rst_n, enable = line[0], line[1]
+            previous = stim[cycle - 1][0] if cycle else 1
+            if rst_n == 0 and previous == 1:
+                if epoch is not None:
+                    epoch.end_edge = cycle
+                epoch = None
+                reset_edge = cycle
+            elif rst_n == 1 and previous == 0:
+                if cycle - reset_edge < 8:
+                    raise ValueError("reset at cycle %d shorter than 8 cycles" % reset_edge)
+                epoch = Epoch(len(self.epochs), reset_edge, cycle)
+                self.epochs.append(epoch)
+            if epoch is not None and rst_n == 1 and enable and cycle >= epoch.first_high + 2:
+                epoch.slot_cycles.append(cycle)
+                epoch.samples.append(tuple(line[2:10]))
+        if epoch is not None:
+            epoch.end_edge = self.end_cycle
+
+    def _epoch_ready(self, cycle):
+        for epoch in self.epochs:
+            if epoch.first_high + 4 <= cycle <= epoch.end_edge:
+                return epoch
+        return None
+
+    def _ready_pct(self, cycle):
+        pct = self.ready[0][1]
+        for start, value in self.ready:
+            if start <= cycle:
+                pct = value
+        return pct
+
+    def _ready_changes(self):
+        return [start for start, _ in self.ready[1:]]
+
+    # PACKETS
+    def _parse_packets(self, packets):
+        items = list(packets)
+        reset_edges = {epoch.reset_edge for epoch in self.epochs} | {0}
+        abandon_at = {}
+        block_start = 0
+        for index, item in enumerate(items):
+            if item[0] == 'A':
+                for word_index in range(block_start, index):
+                    abandon_at[word_index] = (item[1], index + 1)
+                block_start = index + 1
+            elif index and items[index - 1][0] == 'A':
+                block_start = index
+
+        self.accepted = []
+        pointer = 0
+        previous_accept = -1
+        self._control_reset(None)
+        for cycle in range(self.end_cycle):
+            while pointer < len(items) and items[pointer][0] == 'A':
+                pointer += 1
+            if pointer in abandon_at and cycle >= abandon_at[pointer][0]:
+                pointer = abandon_at[pointer][1]
+                self._drop_packet()
+                continue
+            epoch = self._epoch_ready(cycle)
+            ready = epoch is not None
+            taken = None
+            if pointer < len(items) and ready:
+                _, offer, word, last = items[pointer]
+                if offer <= cycle and cycle > previous_accept:
+                    taken = (word, last)
+                    previous_accept = cycle
+                    pointer += 1
+            if cycle in reset_edges and cycle > 0:
+                self._control_reset(cycle)
+                continue
+            if taken is not None:
+                self.accepted.append((cycle, taken[0], taken[1]))
+                self._word(epoch, cycle, taken[0], taken[1])
+        if pointer < len(items):
+            raise ValueError("packet words left untaken at the end of the run")
+
+    def _control_reset(self, cycle):
+        self.shadow = dict(RESET_VALUES)
+        self.in_force_acc_log = RESET_VALUES[REG_ACC_LOG]
+        self.malformed = 0
+        self.refused = 0
+        self.parser = None
+        self.apply_busy = None          # (first cycle, earliest end, latest end)
+        self.handover_busy = None
+        self.weight_target = 0
+        self.last_read = None
+        self.last_read_length = 0
+        if cycle is not None:
+            for epoch in self.epochs:
+                if epoch.end_edge == cycle:
+                    for read in epoch.reads:
+                        if cycle - read['cycle'] < RESET_MARGIN:
+                            raise AmbiguousTiming("READ at %d too near the reset at %d"
+                                                  % (read['cycle'], cycle))
+
+    def _drop_packet(self):
+        self.parser = None
+
+    def _count_malformed(self):
+        self.malformed = min(255, self.malformed + 1)
+
+    def _count_refused(self):
+        self.refused = min(255, self.refused + 1)
+
+    def _word(self, epoch, cycle, word, last):
+        # A READ may follow a READ at once, because the second one only waits for the
+        # first response. Any other word must wait until the responses have been built.
+        reading = self.parser is None and word >> 24 == OP_READ
+        if self.last_read is not None and not reading:
+            quiet = READ_QUIET if self._ready_pct(cycle) == 100 else READ_QUIET_SLOW
+            if cycle - self.last_read < quiet:
+                raise AmbiguousTiming("word at cycle %d follows a READ at %d" % (cycle, self.last_read))
+        state = self.parser
+        if state is None:
+            self._header(epoch, cycle, word, last)
+            return
+        if state['kind'] == 'drop':
+            if last:
+                self.parser = None
+            return
+        state['data'].append(word)
+        expected = state['length']
+        count = len(state['data'])
+        if state['kind'] == 'write':
+            if count == expected and not last:
+                self._count_malformed()
+                self.parser = {'kind': 'drop'}
+                return
+            if last and count < expected:
+                self._count_malformed()
+                self.parser = None
+                return
+            self._write_word(epoch, cycle, state, state['address'] + count - 1, word)
+            if last:
+                if state['out_of_range']:
+                    self._count_refused()
+                self.parser = None
+            return
+        # commands
+        if count == expected and not last:
+            self._count_malformed()
+            self.parser = {'kind': 'drop'}
+            return
+        if last and count < expected:
+            self._count_malformed()
+            self.parser = None
+            return
+        if last:
+            self.parser = None
+            if state['kind'] == 'apply':
+                self._apply(epoch, cycle, state['data'][0])
+            else:
+                self._handover(epoch, cycle, state['data'][0], state['data'][1])
+
+    def _header(self, epoch, cycle, word, last):
+        opcode, address, length = word >> 24, (word >> 16) & 0xFF, word & 0xFFFF
+        if opcode == OP_WRITE:
+            span = set(range(address, address + length))
+            if not 1 <= length <= 16 or not span <= set(WRITABLE):
+                self._count_malformed()
+                self.parser = None if last else {'kind': 'drop'}
+                return
+            if last:
+                self._count_malformed()
+                return
+            busy = self._busy_state(self.apply_busy, cycle, "WRITE during an APPLY")
+            self.parser = {'kind': 'write', 'address': address, 'length': length, 'data': [],
+                           'blocked': busy, 'out_of_range': False}
+            if busy:
+                self._count_refused()
+            return
+        if opcode == OP_READ:
+            span = set(range(address, address + length))
+            if not last:
+                self._count_malformed()
+                self.parser = {'kind': 'drop'}
+                return
+            if not 1 <= length <= 16 or not span <= READABLE:
+                self._count_malformed()
+                return
+            self._read(epoch, cycle, address, length)
+            return
+        if opcode in (OP_APPLY, OP_HANDOVER):
+            expected = 1 if opcode == OP_APPLY else 2
+            if last or length != expected:
+                self._count_malformed()
+                self.parser = None if last else {'kind': 'drop'}
+                return
+            self.parser = {'kind': 'apply' if opcode == OP_APPLY else 'handover',
+                           'length': expected, 'data': []}
+            return
+        self._count_malformed()
+        self.parser = None if last else {'kind': 'drop'}
+
+    def _write_word(self, epoch, cycle, state, address, word):
+        if state['blocked']:
+            return
+        self._busy_state(self.apply_busy, cycle, "WRITE during an APPLY")
+        value = word & FIELD_MASK[address]
+        if address in (REG_DEPTH_A, REG_DEPTH_B) and value > D_MAX:
+            state['out_of_range'] = True
+            return
+        if address == REG_ACC_LOG and not 8 <= value <= 12:
+            state['out_of_range'] = True
+            return
+        self.shadow[address] = value
+
+    def _busy_state(self, busy, cycle, what):
+        if busy is None:
+            return False
+        first, end_low, end_high = busy
+        if cycle < end_low - 8:
+            return True
+        if cycle > end_high + 8:
+            return False
+        raise AmbiguousTiming("%s at cycle %d, busy ends between %s and %s"
+                              % (what, cycle, end_low, end_high))
+
+    def _late(self, epoch, cycle, slot):
+        difference = signed(slot - epoch.slots_before(cycle), 32)
+        if abs(difference - 64) < LATE_MARGIN:
+            raise AmbiguousTiming("command for slot %d at cycle %d is %d slots from its limit"
+                                  % (slot, cycle, difference - 64))
+        return difference < 64
+
+    def _end_window(self, epoch, slot):
+        low = epoch.cycle_of(slot + LATENCY_RANGE[0])
+        high = epoch.cycle_of(slot + LATENCY_RANGE[1]) + 4
+        return low, high
+
+    def _apply(self, epoch, cycle, slot):
+        busy = self._busy_state(self.apply_busy, cycle, "APPLY during an APPLY")
+        late = self._late(epoch, cycle, slot)
+        acc_log = self.shadow[REG_ACC_LOG]
+        misaligned = acc_log != self.in_force_acc_log and slot % (1 << acc_log)
+        if busy or late or slot % 4 or misaligned:
+            self._count_refused()
+            return
+        epoch.applies.append((slot, Settings(self.shadow)))
+        self.in_force_acc_log = acc_log
+        self.apply_busy = (cycle,) + self._end_window(epoch, slot)
+
+    def _handover(self, epoch, cycle, slot, control):
+        busy = self._busy_state(self.handover_busy, cycle, "HANDOVER during a HANDOVER")
+        late = self._late(epoch, cycle, slot)
+        if busy or late:
+            self._count_refused()
+            return
+        target = 128 if control >> 31 else 0
+        period = control & 0xFFFF
+        steps = abs(target - self.weight_target)
+        epoch.handovers.append((slot, target, period))
+        if steps == 0:
+            self.handover_busy = (cycle, cycle, self._end_window(epoch, slot)[1])
+        else:
+            self.handover_busy = (cycle,) + self._end_window(epoch, slot + (steps - 1) * (period + 1))
+        self.weight_target = target
+
+    def _read(self, epoch, cycle, address, length):
+        if self.last_read is not None:
+            cycle = max(cycle, self.last_read + self.last_read_length + 8)
+        self.last_read = cycle
+        self.last_read_length = length
+        pct = self._ready_pct(cycle)
+        if pct < 25:
+            raise AmbiguousTiming("READ at cycle %d while pkt_out_ready is %d%%" % (cycle, pct))
+        quiet = READ_QUIET if pct == 100 else READ_QUIET_SLOW
+        epoch.reads.append({
+            'cycle': cycle,
+            'quiet': quiet,
+            'address': address,
+            'length': length,
+            'shadow': dict(self.shadow),
+            'malformed': self.malformed,
+            'refused': self.refused,
+            'apply_busy': self.apply_busy,
+            'handover_busy': self.handover_busy,
+        })
+
+    # DATAPATH
+    def _datapath(self, epoch):
+        slots = len(epoch.samples)
+        settings = Schedule(Settings(RESET_VALUES))
+        for slot, value in sorted(epoch.applies, key=lambda item: item[0]):
+            settings.add(slot, value)
+        self.settings = settings
+
+        # beamformer
+        beam_a, beam_b = [], []
+        for n, x in enumerate(epoch.samples):
+            s = settings.at(n)
+            beam_a.append(beamform(x, s.weights_a, s.shift_a))
+            beam_b.append(beamform(x, s.weights_b, s.shift_b))
+
+        # crossfade weight
+        fades = []
+        w0 = 0
+        for start, target, period in sorted(epoch.handovers):
+            fades.append((start, w0, target, period))
+            w0 = target
+
+        def wb_at(slot):
+            value = 0
+            for start, first, target, period in fades:
+                if slot >= start:
+                    value = crossfade(first, target, period, start, slot)
+            return value
+        epoch.wb_at = wb_at
+
+        # buffers, interpolator and rotator
+        a_path, b_path = {}, {}
+        zero = (0, 0)
+        for s in range(max(0, FILL - 256), slots):
+            position = bisect.bisect_right(settings.starts, s) - 1
+            st = settings.values[position]
+            index = s - st.depth_a
+            a_path[s] = beam_a[index] if index >= 0 else zero
+            taps = []
+            for j in range(4):
+                index = s - st.depth_b + 1 - j
+                taps.append(beam_b[index] if 0 <= index < slots else zero)
+            u = interpolate(taps, st.phase)
+            theta = (st.nco_phase + st.freq * (s - settings.starts[position])) & 0xFFFFFF
+            b_path[s] = rotate(u, theta)
+        epoch.a_path, epoch.b_path = a_path, b_path
+
+        # combiner
+        # The last slot waits for the next sample's tap, so it can never leave.
+        for s in range(FILL, slots - 1):
+            epoch.outputs.append(combine(a_path[s], b_path[s], wb_at(s), settings.at(s).comb_shift))
+
+        # correlator
+        self._correlate(epoch, settings)
+
+    def _accumulation_starts(self, epoch, settings):
+        slots = len(epoch.samples)
+        starts = []
+        s = FILL
+        while s < slots:
+            length = 1 << settings.at(s).acc_log
+            if s % length == 0:
+                starts.append(s)
+                s += length
+                continue
+            s += 1
+        # an ACC_LOG change must fall on a boundary of both lengths
+        for start in starts:
+            length = 1 << settings.at(start).acc_log
+            for slot in settings.starts:
+                if start < slot < start + length and settings.at(slot).acc_log != settings.at(start).acc_log:
+                    raise ValueError("accumulation at %d cut by an ACC_LOG change" % start)
+        return starts
+
+    def _correlate(self, epoch, settings):
+        slots = len(epoch.samples)
+        lags = self.lags
+        a4 = {s: (v[0] >> 4, v[1] >> 4) for s, v in epoch.a_path.items()}
+        b4 = {s: (v[0] >> 4, v[1] >> 4) for s, v in epoch.b_path.items()}
+        previous_phase = None
+        window_count = math.ceil(64 / lags) if lags < 64 else 1
+        for number, start in enumerate(self._accumulation_starts(epoch, settings)):
+            length = 1 << settings.at(start).acc_log
+            if start + length > slots:
+                break
+            window = number % window_count
+            if lags >= 64:
+                a_delay, b_extra, lag_offset = lags // 2, 0, -(lags // 2)
+            else:
+                a_delay, b_extra, lag_offset = 32, window * lags, window * lags - 32
+            a_seq = [a4[s - a_delay] for s in range(start, start + length)]
+            cells = []
+            for k in range(lags):
+                real = imag = 0
+                shift = k + b_extra
+                for s, (ai, aq) in zip(range(start, start + length), a_seq):
+                    bi, bq = b4[s - shift]
+                    real += ai * bi + aq * bq
+                    imag += aq * bi - ai * bq
+                cells.append((signed(real, 21), signed(imag, 21)))
+            k, magnitude, phase = estimate(cells, lags)
+            valid = previous_phase is not None
+            doppler = (phase - previous_phase) & 0xFFFF if valid else 0
+            previous_phase = phase
+            epoch.reports.append({
+                'slot': start,
+                'length': length,
+                'lag': k + lag_offset,
+                'window': window,
+                'magnitude': magnitude,
+                'phase': phase,
+                'doppler': doppler,
+                'valid': valid,
+                'cells': cells,
+            })
+
+    # REPORT FIFO AND DELIVERY
+    def _report_window(self, epoch, report):
+        end = report['slot'] + report['length']
+        return (epoch.cycle_of(end + REPORT_RANGE[0]), epoch.cycle_of(end + REPORT_RANGE[1]))
+
+    def _report_fifo(self):
+        changes = self._ready_changes()
+        self.dropped_events = []       # (epoch, earliest cycle, latest cycle)
+        for epoch in self.epochs:
+            fifo = 0
+            last_pct = None
+            final_slots = len(epoch.samples)
+            for report in epoch.reports:
+                low, high = self._report_window(epoch, report)
+                end = report['slot'] + report['length']
+                if end + REPORT_RANGE[0] > final_slots or low >= epoch.end_edge:
+                    report['delivery'] = 'none'
+                    continue
+                if epoch.end_edge < self.end_cycle:
+                    certain = high <= epoch.end_edge - 20
+                else:
+                    certain = end + REPORT_RANGE[1] <= final_slots
+                for change in changes:
+                    if low - READY_MARGIN <= change <= (high if high != math.inf else low) + READY_MARGIN:
+                        raise AmbiguousTiming("ready change at %d near the report of slot %d"
+                                              % (change, report['slot']))
+                pct = self._ready_pct(low)
+                if pct and last_pct == 0:
+                    fifo = 0
+                if pct and pct < 25:
+                    raise ValueError("pkt_out_ready below 25% is not modelled")
+                if pct == 0:
+                    if fifo >= 4:
+                        report['delivery'] = 'dropped'
+                        self.dropped_events.append((epoch, low, high))
+                        last_pct = pct
+                        continue
+                    fifo += 1
+                last_pct = pct
+                report['delivery'] = 'certain' if certain else 'maybe'
+                if pct == 0 and not any(low < start < epoch.end_edge and value
+                                        for start, value in self.ready):
+                    raise AmbiguousTiming("report of slot %d still held at the end of its epoch"
+                                          % report['slot'])
+            maybe = [r for r in epoch.reports if r['delivery'] == 'maybe']
+            if len(maybe) > 1:
+                raise AmbiguousTiming("%d reports may or may not leave epoch %d"
+                                      % (len(maybe), epoch.index))
+            if maybe and maybe[0] is not [r for r in epoch.reports
+                                          if r['delivery'] in ('certain', 'maybe')][-1]:
+                raise AmbiguousTiming("an uncertain report is not the last of epoch %d" % epoch.index)
+
+    def _dropped_at(self, epoch, cycle, quiet):
+        count = 0
+        for owner, low, high in self.dropped_events:
+            if owner is not epoch:
+                continue
+            if high < cycle:
+                count += 1
+            elif low <= cycle + quiet:
+                raise AmbiguousTiming("READ at %d near a dropped report" % cycle)
+        return min(255, count)
+
+    # READ RESPONSES
+    def _finish_reads(self, epoch):
+        for read in epoch.reads:
+            cycle, quiet = read['cycle'], read['quiet']
+            words = [((OP_READ_RESP << 24) | (read['address'] << 16) | read['length'], MASK32)]
+            for address in range(read['address'], read['address'] + read['length']):
+                if address == REG_ID:
+                    words.append((0x4D480100 | self.lags, MASK32))
+                elif address == REG_STATUS:
+                    words.append(self._status(epoch, read))
+                elif address == REG_COUNTS:
+                    dropped = self._dropped_at(epoch, cycle, quiet)
+                    value = read['malformed'] | read['refused'] << 8 | dropped << 16
+                    words.append((value, MASK32))
+                elif address == REG_SLOT:
+                    low = epoch.slots_before(cycle - 4)
+                    high = epoch.slots_before(cycle + quiet)
+                    mask = MASK32
+                    while (low & mask) != (high & mask):
+                        mask = (mask << 1) & MASK32
+                    words.append((low & mask, mask))
+                else:
+                    words.append((read['shadow'][address], MASK32))
+            epoch.responses.append(words)
+
+    def _status(self, epoch, read):
+        cycle, quiet = read['cycle'], read['quiet']
+        value, mask = 0, MASK32
+
+        def bit_of(busy):
+            if busy is None:
+                return 0
+            first, end_low, end_high = busy
+            if cycle + quiet < end_low:
+                return 1
+            if cycle - 4 > end_high:
+                return 0
+            return None
+
+        for position, busy in ((0, read['apply_busy']), (1, read['handover_busy'])):
+            bit = bit_of(busy)
+            if bit is None:
+                mask &= ~(1 << position)
+            else:
+                value |= bit << position
+
+        low = epoch.slots_before(cycle - 4)
+        high = epoch.slots_before(cycle + quiet)
+        if low >= FILL:
+            value |= 4
+        elif high >= FILL:
+            mask &= ~4
+
+        first = max(0, low - LATENCY_RANGE[1] - 8)
+        last = max(0, high - LATENCY_RANGE[0])
+        weights = {epoch.wb_at(s) for s in (first, last)}
+        weights |= {epoch.wb_at(s) for s in range(first, last + 1, 16)}
+        if len(weights) == 1:
+            value |= weights.pop() << 8
+        else:
+            mask &= ~0xFF00
+        return value, mask & MASK32
+
+
+# FILE TEXT
+
+def report_words(report):
+    lag = report['lag'] & 0xFF
+    mask4 = MASK32 if report['valid'] else 0xFFFF0000
+    return [
+        ((OP_REPORT << 24) | 4, MASK32),
+        (report['slot'] & MASK32, MASK32),
+        ((report['phase'] << 16) | (report['window'] << 8) | lag, MASK32),
+        ((int(report['valid']) << 31) | report['magnitude'], MASK32),
+        (report['doppler'] if report['valid'] else 0, mask4),
+    ]
+
+
+def packet_lines(words):
+    return ["%08x %08x %d" % (word, mask, int(i == len(words) - 1))
+            for i, (word, mask) in enumerate(words)]
+
+
+def case_text(epochs):
+    outputs, responses, reports = [], [], []
+    for number, epoch in enumerate(epochs):
+        if number:
+            for lines in (outputs, responses, reports):
+                lines.append("R")
+        outputs.extend("%03x %03x" % (i & 0x3FF, q & 0x3FF) for i, q in epoch.outputs)
+        for words in epoch.responses:
+            responses.extend(packet_lines(words))
+        for report in epoch.reports:
+            if report.get('delivery') in ('certain', 'maybe'):
+                reports.extend(packet_lines(report_words(report)))
+    return outputs, responses, reports
