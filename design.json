@@ -1,0 +1,29 @@
+{
+  "top": "mendon",
+  "files": [
+    "rtl/clock_gate.sv",
+    "rtl/sram_256x64.sv",
+    "rtl/ingress.sv",
+    "rtl/beamformer.sv",
+    "rtl/align_buffer.sv",
+    "rtl/interpolator.sv",
+    "rtl/rotator.sv",
+    "rtl/combiner.sv",
+    "rtl/lag_cell.sv",
+    "rtl/correlator.sv",
+    "rtl/estimator.sv",
+    "rtl/control.sv",
+    "rtl/mendon.sv"
+  ],
+  "inc": [],
+  "clocks": [{"port": "clk", "period_ns": 0.694, "target_ns": 0.694}],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "bench": null,
+  "spec": "doc/specification.rst",
+  "model": "model/mendon_model.py",
+  "macros": ["fakeram_256x64"],
+  "platform": "asap7",
+  "flow": null,
+  "goal": {"figure": null, "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,673 @@
+// Packet parser, register map, slot counter and report path.
+module control #(parameter int LAGS = 64) (
+  input  logic clk, en, rst, test_en,
+  input  logic [31:0] pkt_in_data, input logic pkt_in_valid, pkt_in_last, output logic pkt_in_ready,
+  output logic [31:0] pkt_out_data, output logic pkt_out_valid, pkt_out_last, input logic pkt_out_ready,
+  output logic [5:0] tag,
+  output logic [3:0][7:0] wa_i, wa_q, wb_i, wb_q,
+  output logic [3:0] sh_a, sh_b,
+  output logic [12:0] depth_a, depth_b,
+  output logic [3:0] interp_phase,
+  output logic [23:0] nco_freq, nco_phase,
+  output logic [2:0] comb_shift,
+  output logic ho_dir, output logic [15:0] ho_period,
+  input  logic [7:0] wb, input logic fading, apply_done, ho_done,
+  input  logic rep_valid, input logic [7:0] rep_lag, input logic [3:0] rep_win, input logic [21:0] rep_mag,
+  input  logic [15:0] rep_phase, rep_dopp, input logic rep_dvalid);
+
+  localparam logic [7:0] OP_WRITE = 8'h01;
+  localparam logic [7:0] OP_READ = 8'h02;
+  localparam logic [7:0] OP_APPLY = 8'h03;
+  localparam logic [7:0] OP_HANDOVER = 8'h04;
+  localparam logic [7:0] OP_READ_RESP = 8'h82;
+  localparam logic [7:0] OP_REPORT = 8'h90;
+  localparam logic [7:0] VERSION = 8'd1;
+  localparam int FILL = 8320;
+  localparam int DEPTH_MAX = 8160;
+  localparam int LATE_LIMIT = 64;
+
+  typedef enum logic [2:0] {
+    PARSE_HEADER,
+    PARSE_WRITE,
+    PARSE_READ,
+    PARSE_APPLY,
+    PARSE_HO_SLOT,
+    PARSE_HO_PARAM,
+    PARSE_COMMAND,
+    PARSE_DROP
+  } parse_state_t;
+
+  typedef enum logic [1:0] {
+    SEND_IDLE,
+    SEND_RESPONSE,
+    SEND_REPORT
+  } send_state_t;
+
+  typedef struct packed {
+    logic [31:0] slot;
+    logic [15:0] phase;
+    logic [3:0] win;
+    logic [7:0] lag;
+    logic dvalid;
+    logic [21:0] mag;
+    logic [15:0] dopp;
+  } report_t;
+
+  // Handover busy already spans the fade, so the fading flag of the combiner is left unread.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic unused_fading;
+  assign unused_fading = fading;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  function automatic logic is_aligned(input logic [11:0] value, input logic [3:0] log2_length);
+    return (value & ~(12'hFFF << log2_length)) == 12'd0;
+  endfunction
+
+  // GATED CLOCK
+  logic gclk;
+
+  clock_gate u_cg (.clk(clk), .en(en | rst), .test_en(test_en), .gclk(gclk));
+
+  // SIGNALS
+  parse_state_t parse_state;
+  parse_state_t parse_state_next;
+  send_state_t send_state;
+  send_state_t send_state_next;
+
+  logic in_ready;
+  logic in_accept;
+  logic in_valid;                         // word waiting in the input register
+  logic [31:0] in_data;
+  logic in_last;
+  logic [31:0] in_slot;                   // SLOT when the word was accepted
+  logic in_ready_next;
+
+  logic [31:0] slot;
+  logic [31:0] slot_next;
+  logic tag_apply;
+  logic tag_handover;
+  logic tag_acc;
+  logic filled;
+  logic apply_next;
+  logic handover_next;
+  logic filled_next;
+  logic acc_next;
+  logic [3:0] acc_log_next;
+  logic [3:0] acc_log_in_force;
+  logic [3:0] acc_log;                    // shadow ACC_LOG
+
+  logic apply_pending;
+  logic [31:0] apply_slot;
+  logic update_busy;
+  logic handover_pending;
+  logic [31:0] handover_slot;
+  logic handover_busy;
+
+  logic [7:0] header_opcode;
+  logic [7:0] header_address;
+  logic [15:0] header_length;
+  logic [16:0] header_end;
+  logic header_length_ok;
+  logic write_range_ok;
+  logic read_range_ok;
+  logic header_ok;
+
+  logic [3:0] write_address;
+  logic [4:0] words_left;
+  logic write_blocked;                    // packet arrived while an APPLY was busy
+  logic value_refused;                    // a value of this packet was out of range
+  logic final_word;
+  logic value_ok;
+  logic shadow_write;
+  logic [31:0] command_slot;             // slot word of the command being parsed
+  logic command_apply;                    // the command is an APPLY, else a HANDOVER
+  logic command_dir;
+  logic [15:0] command_period;
+  logic [31:0] command_lead;
+  logic command_late;
+  logic apply_refused;
+  logic handover_refused;
+  logic apply_accept;
+  logic handover_accept;
+  logic malformed_event;
+  logic refused_event;
+  logic malformed_count_up;
+  logic refused_count_up;
+
+  logic [4:0] response_address;
+  logic [4:0] response_length;
+  logic [4:0] read_address;
+  logic [31:0] read_data;
+  logic response_done;
+
+  logic [7:0] malformed_count;
+  logic [7:0] refused_count;
+  logic [7:0] dropped_count;
+
+  logic [31:0] acc_slot_fifo [4];
+  logic [1:0] acc_write_pointer;
+  logic [1:0] acc_read_pointer;
+
+  report_t report_fifo [4];
+  report_t report_head;
+  logic [1:0] report_write_pointer;
+  logic [1:0] report_read_pointer;
+  logic [2:0] report_count;
+  logic report_push;
+  logic report_full;
+  logic report_pop;
+
+  logic out_valid;
+  logic [31:0] out_data;
+  logic out_last;
+  logic out_load;
+  logic next_valid;
+  logic [31:0] next_data;
+  logic next_last;
+  logic [4:0] send_index;                 // data word of the packet in progress, from 1
+
+  // INPUT REGISTER
+  assign in_accept = pkt_in_valid && in_ready;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      in_valid <= 1'b0;
+    end else begin
+      in_valid <= in_accept;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (in_accept) begin
+      in_data <= pkt_in_data;
+      in_last <= pkt_in_last;
+      in_slot <= slot;
+    end
+  end
+
+  // Ready drops for one cycle after every header and every last word, because the parser
+  // only learns what such a word means in the cycle after it was taken.
+  assign in_ready_next = !(in_accept && (pkt_in_last || (parse_state == PARSE_HEADER && !in_valid)))
+                         && parse_state_next != PARSE_READ && parse_state_next != PARSE_COMMAND;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      in_ready <= 1'b0;
+    end else begin
+      in_ready <= in_ready_next;
+    end
+  end
+
+  assign pkt_in_ready = in_ready;
+
+  // HEADER DECODE
+  assign header_opcode = in_data[31:24];
+  assign header_address = in_data[23:16];
+  assign header_length = in_data[15:0];
+  assign header_end = {9'd0, header_address} + {1'b0, header_length};
+  assign header_length_ok = header_length != 16'd0 && header_length <= 16'd16;
+  assign write_range_ok = header_address >= 8'h10 && header_end <= 17'h20;
+  assign read_range_ok = write_range_ok || header_end <= 17'h04;
+
+  always_comb begin
+    case (header_opcode)
+      OP_WRITE: header_ok = header_length_ok && write_range_ok && !in_last;
+      OP_READ: header_ok = header_length_ok && read_range_ok && in_last;
+      OP_APPLY: header_ok = header_length == 16'd1 && !in_last;
+      OP_HANDOVER: header_ok = header_length == 16'd2 && !in_last;
+      default: header_ok = 1'b0;
+    endcase
+  end
+
+  // WRITE DATA
+  assign final_word = words_left == 5'd1;
+
+  always_comb begin
+    case (write_address)
+      4'h9, 4'hA: value_ok = in_data[12:0] <= 13'(DEPTH_MAX);
+      4'hF: value_ok = in_data[3:0] >= 4'd8 && in_data[3:0] <= 4'd12;
+      default: value_ok = 1'b1;
+    endcase
+  end
+
+  // A word that ends the packet early, or that should end it and does not, is not written.
+  assign shadow_write = in_valid && parse_state == PARSE_WRITE && !write_blocked && value_ok
+                        && in_last == final_word;
+
+  // COMMAND CHECKS
+  // A command is judged in the cycle after its last word, from registered words, to keep
+  // the 32-bit lead subtraction apart from the accept fan-out.
+  assign command_lead = (parse_state == PARSE_APPLY ? in_data : command_slot) - in_slot;
+
+  always_ff @(posedge clk) begin
+    command_late <= command_lead[31] || command_lead[30:0] < 31'(LATE_LIMIT);
+  end
+
+  always_ff @(posedge clk) begin
+    if (in_valid && (parse_state == PARSE_APPLY || parse_state == PARSE_HO_SLOT)) begin
+      command_slot <= in_data;
+      command_apply <= parse_state == PARSE_APPLY;
+    end
+    if (in_valid && parse_state == PARSE_HO_PARAM) begin
+      command_dir <= in_data[31];
+      command_period <= in_data[15:0];
+    end
+  end
+
+  assign apply_refused = update_busy || command_slot[1:0] != 2'd0 || command_late
+                         || (acc_log != acc_log_in_force && !is_aligned(command_slot[11:0], acc_log));
+  assign handover_refused = handover_busy || command_late;
+
+  // PARSER
+  always_comb begin
+    parse_state_next = parse_state;
+    malformed_event = 1'b0;
+    refused_event = 1'b0;
+    apply_accept = 1'b0;
+    handover_accept = 1'b0;
+    if (parse_state == PARSE_READ) begin
+      if (response_done && out_load) begin
+        parse_state_next = PARSE_HEADER;
+      end
+    end else if (parse_state == PARSE_COMMAND) begin
+      refused_event = command_apply ? apply_refused : handover_refused;
+      apply_accept = command_apply && !apply_refused;
+      handover_accept = !command_apply && !handover_refused;
+      parse_state_next = PARSE_HEADER;
+    end else if (in_valid) begin
+      case (parse_state)
+        PARSE_HEADER: begin
+          if (!header_ok) begin
+            malformed_event = 1'b1;
+            parse_state_next = in_last ? PARSE_HEADER : PARSE_DROP;
+          end else if (header_opcode == OP_WRITE) begin
+            refused_event = update_busy;
+            parse_state_next = PARSE_WRITE;
+          end else if (header_opcode == OP_READ) begin
+            parse_state_next = PARSE_READ;
+          end else if (header_opcode == OP_APPLY) begin
+            parse_state_next = PARSE_APPLY;
+          end else begin
+            parse_state_next = PARSE_HO_SLOT;
+          end
+        end
+
+        PARSE_WRITE: begin
+          malformed_event = in_last != final_word;
+          refused_event = in_last && final_word && (value_refused || (!write_blocked && !value_ok));
+          if (in_last) begin
+            parse_state_next = PARSE_HEADER;
+          end else if (final_word) begin
+            parse_state_next = PARSE_DROP;
+          end
+        end
+
+        PARSE_APPLY: begin
+          if (in_last) begin
+            parse_state_next = PARSE_COMMAND;
+          end else begin
+            malformed_event = 1'b1;
+            parse_state_next = PARSE_DROP;
+          end
+        end
+
+        PARSE_HO_SLOT: begin
+          malformed_event = in_last;
+          parse_state_next = in_last ? PARSE_HEADER : PARSE_HO_PARAM;
+        end
+
+        PARSE_HO_PARAM: begin
+          if (in_last) begin
+            parse_state_next = PARSE_COMMAND;
+          end else begin
+            malformed_event = 1'b1;
+            parse_state_next = PARSE_DROP;
+          end
+        end
+
+        default: begin
+          if (in_last) begin
+            parse_state_next = PARSE_HEADER;
+          end
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      parse_state <= PARSE_HEADER;
+    end else begin
+      parse_state <= parse_state_next;
+    end
+  end
+
+  // Packet context
+  always_ff @(posedge clk) begin
+    if (in_valid && parse_state == PARSE_HEADER) begin
+      write_address <= header_address[3:0];
+      words_left <= header_length[4:0];
+      write_blocked <= update_busy;
+      value_refused <= 1'b0;
+      response_address <= header_address[4:0];
+      response_length <= header_length[4:0];
+    end else if (in_valid && parse_state == PARSE_WRITE) begin
+      write_address <= write_address + 4'd1;
+      words_left <= words_left - 5'd1;
+      value_refused <= value_refused || (!write_blocked && !value_ok);
+    end
+  end
+
+  // SHADOW REGISTERS
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      wa_i <= '0;
+      wa_q <= '0;
+      wb_i <= '0;
+      wb_q <= '0;
+      sh_a <= '0;
+      sh_b <= '0;
+      depth_a <= '0;
+      depth_b <= '0;
+      interp_phase <= '0;
+      nco_freq <= '0;
+      nco_phase <= '0;
+      comb_shift <= 3'd5;
+      acc_log <= 4'd12;
+    end else if (shadow_write) begin
+      case (write_address)
+        4'h0, 4'h1, 4'h2, 4'h3: begin
+          wa_i[write_address[1:0]] <= in_data[7:0];
+          wa_q[write_address[1:0]] <= in_data[15:8];
+        end
+        4'h4, 4'h5, 4'h6, 4'h7: begin
+          wb_i[write_address[1:0]] <= in_data[7:0];
+          wb_q[write_address[1:0]] <= in_data[15:8];
+        end
+        4'h8: begin
+          sh_a <= in_data[3:0];
+          sh_b <= in_data[11:8];
+        end
+        4'h9: depth_a <= in_data[12:0];
+        4'hA: depth_b <= in_data[12:0];
+        4'hB: interp_phase <= in_data[3:0];
+        4'hC: nco_freq <= in_data[23:0];
+        4'hD: nco_phase <= in_data[23:0];
+        4'hE: comb_shift <= in_data[2:0];
+        default: acc_log <= in_data[3:0];
+      endcase
+    end
+  end
+
+  // The shadow registers feed every unit until the apply bit has passed the combiner.
+  shadow_locked: assert property (@(posedge clk) disable iff (rst) shadow_write |-> !update_busy);
+
+  // COMMANDS
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      apply_pending <= 1'b0;
+      update_busy <= 1'b0;
+    end else if (apply_accept) begin
+      apply_pending <= 1'b1;
+      update_busy <= 1'b1;
+    end else begin
+      if (en && tag_apply) begin
+        apply_pending <= 1'b0;
+      end
+      if (en && apply_done) begin
+        update_busy <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (apply_accept) begin
+      apply_slot <= command_slot;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      handover_pending <= 1'b0;
+      handover_busy <= 1'b0;
+      ho_dir <= 1'b0;
+      ho_period <= '0;
+    end else if (handover_accept) begin
+      handover_pending <= 1'b1;
+      handover_busy <= 1'b1;
+      ho_dir <= command_dir;
+      ho_period <= command_period;
+    end else begin
+      if (en && tag_handover) begin
+        handover_pending <= 1'b0;
+      end
+      if (en && ho_done) begin
+        handover_busy <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (handover_accept) begin
+      handover_slot <= command_slot;
+    end
+  end
+
+  // COUNTS
+  // The parser events are counted one cycle late, which keeps the header decode
+  // off the counter adders.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      malformed_count_up <= 1'b0;
+      refused_count_up <= 1'b0;
+    end else begin
+      malformed_count_up <= malformed_event;
+      refused_count_up <= refused_event;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      malformed_count <= '0;
+      refused_count <= '0;
+      dropped_count <= '0;
+    end else begin
+      if (malformed_count_up && malformed_count != 8'hFF) begin
+        malformed_count <= malformed_count + 8'd1;
+      end
+      if (refused_count_up && refused_count != 8'hFF) begin
+        refused_count <= refused_count + 8'd1;
+      end
+      if (report_push && report_full && dropped_count != 8'hFF) begin
+        dropped_count <= dropped_count + 8'd1;
+      end
+    end
+  end
+
+  // SLOT COUNTER AND TAG
+  // The tag is registered for the slot that the counter holds, so each bit is
+  // decided one enabled cycle ahead from slot + 1.
+  assign slot_next = slot + 32'd1;
+  assign apply_next = apply_pending && apply_slot == slot_next;
+  assign handover_next = handover_pending && handover_slot == slot_next;
+  assign filled_next = filled || slot[13:0] == 14'(FILL - 1);
+  assign acc_log_next = apply_next ? acc_log : acc_log_in_force;
+  assign acc_next = filled_next && is_aligned(slot_next[11:0], acc_log_next);
+
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      slot <= '0;
+      tag_apply <= 1'b0;
+      tag_handover <= 1'b0;
+      tag_acc <= 1'b0;
+      filled <= 1'b0;
+      acc_log_in_force <= 4'd12;
+    end else begin
+      slot <= slot_next;
+      tag_apply <= apply_next;
+      tag_handover <= handover_next;
+      tag_acc <= acc_next;
+      filled <= filled_next;
+      acc_log_in_force <= acc_log_next;
+    end
+  end
+
+  assign tag = {slot[1:0], filled, tag_acc, tag_handover, tag_apply};
+
+  // SLOT FIFO
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      acc_write_pointer <= '0;
+      acc_read_pointer <= '0;
+    end else begin
+      if (tag_acc) begin
+        acc_write_pointer <= acc_write_pointer + 2'd1;
+      end
+      if (rep_valid) begin
+        acc_read_pointer <= acc_read_pointer + 2'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (!rst && tag_acc) begin
+      acc_slot_fifo[acc_write_pointer] <= slot;
+    end
+  end
+
+  // REPORT FIFO
+  assign report_push = en && rep_valid;
+  assign report_full = report_count == 3'd4;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      report_write_pointer <= '0;
+      report_read_pointer <= '0;
+      report_count <= '0;
+    end else begin
+      if (report_push && !report_full) begin
+        report_write_pointer <= report_write_pointer + 2'd1;
+      end
+      if (report_pop) begin
+        report_read_pointer <= report_read_pointer + 2'd1;
+      end
+      report_count <= report_count + {2'd0, report_push && !report_full} - {2'd0, report_pop};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (report_push && !report_full) begin
+      report_fifo[report_write_pointer] <= '{
+        slot: acc_slot_fifo[acc_read_pointer],
+        phase: rep_phase,
+        win: rep_win,
+        lag: rep_lag,
+        dvalid: rep_dvalid,
+        mag: rep_mag,
+        dopp: rep_dopp
+      };
+    end
+  end
+
+  assign report_head = report_fifo[report_read_pointer];
+
+  // REGISTER READ
+  always_comb begin
+    case (read_address)
+      5'h00: read_data = {16'h4D48, VERSION, 8'(LAGS)};
+      5'h01: read_data = {16'd0, wb, 5'd0, filled, handover_busy, update_busy};
+      5'h02: read_data = {8'd0, dropped_count, refused_count, malformed_count};
+      5'h03: read_data = slot;
+      5'h10, 5'h11, 5'h12, 5'h13: read_data = {16'd0, wa_q[read_address[1:0]], wa_i[read_address[1:0]]};
+      5'h14, 5'h15, 5'h16, 5'h17: read_data = {16'd0, wb_q[read_address[1:0]], wb_i[read_address[1:0]]};
+      5'h18: read_data = {20'd0, sh_b, 4'd0, sh_a};
+      5'h19: read_data = {19'd0, depth_a};
+      5'h1A: read_data = {19'd0, depth_b};
+      5'h1B: read_data = {28'd0, interp_phase};
+      5'h1C: read_data = {8'd0, nco_freq};
+      5'h1D: read_data = {8'd0, nco_phase};
+      5'h1E: read_data = {29'd0, comb_shift};
+      5'h1F: read_data = {28'd0, acc_log};
+      default: read_data = '0;
+    endcase
+  end
+
+  // OUTPUT ARBITER
+  assign out_load = !out_valid || pkt_out_ready;
+
+  always_comb begin
+    send_state_next = send_state;
+    next_valid = 1'b1;
+    next_data = '0;
+    next_last = 1'b0;
+    response_done = 1'b0;
+    report_pop = 1'b0;
+    case (send_state)
+      SEND_RESPONSE: begin
+        next_data = read_data;
+        next_last = send_index == response_length;
+        response_done = next_last;
+        if (next_last) begin
+          send_state_next = SEND_IDLE;
+        end
+      end
+
+      SEND_REPORT: begin
+        case (send_index[2:0])
+          3'd1: next_data = report_head.slot;
+          3'd2: next_data = {report_head.phase, 4'd0, report_head.win, report_head.lag};
+          3'd3: next_data = {report_head.dvalid, 9'd0, report_head.mag};
+          default: next_data = {16'd0, report_head.dopp};
+        endcase
+        next_last = send_index[2];
+        report_pop = out_load && send_index[2];
+        if (send_index[2]) begin
+          send_state_next = SEND_IDLE;
+        end
+      end
+
+      default: begin
+        if (parse_state == PARSE_READ) begin
+          next_data = {OP_READ_RESP, 3'd0, response_address, 11'd0, response_length};
+          send_state_next = SEND_RESPONSE;
+        end else if (report_count != 3'd0) begin
+          next_data = {OP_REPORT, 8'd0, 16'd4};
+          send_state_next = SEND_REPORT;
+        end else begin
+          next_valid = 1'b0;
+        end
+      end
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      send_state <= SEND_IDLE;
+      out_valid <= 1'b0;
+      out_data <= '0;
+      out_last <= 1'b0;
+    end else if (out_load) begin
+      send_state <= send_state_next;
+      out_valid <= next_valid;
+      out_data <= next_data;
+      out_last <= next_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (out_load) begin
+      if (send_state == SEND_IDLE) begin
+        send_index <= 5'd1;
+        read_address <= response_address;
+      end else begin
+        send_index <= send_index + 5'd1;
+        read_address <= read_address + 5'd1;
+      end
+    end
+  end
+
+  assign pkt_out_valid = out_valid;
+  assign pkt_out_data = out_data;
+  assign pkt_out_last = out_last;
+
+endmodule
