@@ -414,7 +414,7 @@ module control #(parameter int LAGS = 64) (
       if (en && tag_apply) begin
         apply_pending <= 1'b0;
       end
-      if (en && apply_done) begin
+      if (apply_done) begin
         update_busy <= 1'b0;
       end
     end
@@ -441,7 +441,7 @@ module control #(parameter int LAGS = 64) (
       if (en && tag_handover) begin
         handover_pending <= 1'b0;
       end
-      if (en && ho_done) begin
+      if (ho_done) begin
         handover_busy <= 1'b0;
       end
     end
