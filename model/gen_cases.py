@@ -635,8 +635,8 @@ def limits():
         if n >= 12200:
             return (-511,) * 8
         if n % 97 < 40:
-            sign = 1 if (n // 3) % 2 else -1
-            return tuple(sign * (511 if k % 3 else -512) for k in range(8))
+            high, low = (511, -512) if (n // 3) % 2 else (-512, 511)
+            return tuple(high if k % 3 else low for k in range(8))
         return tuple(gen.choice((-512, 511, gen.randint(-512, 511))) for _ in range(8))
     source = cached(source, 16800)
 

@@ -258,6 +258,8 @@ class Mendon:
         epoch = None
         for cycle, line in enumerate(stim):
             rst_n, enable = line[0], line[1]
+            if not all(-512 <= value <= 511 for value in line[2:10]):
+                raise ValueError("subarray sample at cycle %d is outside 10 bits" % cycle)
             previous = stim[cycle - 1][0] if cycle else 1
             if rst_n == 0 and previous == 1:
                 if epoch is not None:
