@@ -1,0 +1,84 @@
+include tools/tools.mk
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eu -o pipefail -c
+
+# BUILD FOLDERS
+# build/ is a link to a cache in the work areas and a plain folder in a fresh
+# clone. Create the target of a dangling link so that both cases work.
+BUILD := build
+$(shell [ -L $(BUILD) ] && mkdir -p "$$(readlink -m $(BUILD))")
+STAMPS := $(BUILD)/stamps
+SYNTH_DIR := $(BUILD)/synth
+NETLIST := $(SYNTH_DIR)/mendon.v
+
+# DESIGN
+# An empty LAGS keeps the default of the RTL, which simulation and sign-off see.
+LAGS ?=
+RTL_FILES = $(filter %_pkg.sv,$(sort $(wildcard rtl/*.sv))) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+UNIT_MODULES = $(filter $(basename $(notdir $(RTL_FILES))),ingress control beamformer align_buffer interpolator rotator combiner correlator estimator)
+SDC_FUNC := constraints/func.sdc
+SDC_SHIFT := constraints/shift.sdc
+SDC_HELPER := /opt/signoff/sdc.tcl
+
+# SYNTHESIS
+FLOW_HOME ?= /opt/orfs/flow
+LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SYNTH_VT ?= RVT LVT SLVT
+SYNTH_LIBS = $(foreach vt,$(SYNTH_VT),$(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)_SS_nldm_2*)) $(LIB_DIR)/fakeram_256x64.lib
+SYNTH_EFFORT ?= high
+# The netlist is flat. UNITS keeps those modules apart, for a count by unit only,
+# because the borders cost timing.
+UNITS ?=
+SYNTH_SETTINGS = lags=$(LAGS) vt=$(SYNTH_VT) effort=$(SYNTH_EFFORT) units=$(UNITS) threads=$(THREADS) $(TOOL_VERSIONS)
+
+.PHONY: all synth synth-units floorplan place early early-synth bench check model ci clean FORCE
+all: synth
+
+synth: $(NETLIST)
+
+synth-units:
+	$(MAKE) synth UNITS="$(UNIT_MODULES)" SYNTH_DIR=$(SYNTH_DIR)/units STAMPS=$(STAMPS)/units
+
+$(STAMPS)/synth: FORCE
+	@scripts/stamp.sh $@ '$(SYNTH_SETTINGS)' $(RTL_FILES) $(SDC_FUNC) $(SDC_HELPER) $(SYNTH_SCRIPT) tools/tools.mk $(SYNTH_LIBS)
+
+$(NETLIST): $(STAMPS)/synth
+	mkdir -p $(SYNTH_DIR)
+	$(call synth_command,$(SYNTH_DIR)) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	cat $(SYNTH_DIR)/results.txt $(SYNTH_DIR)/vt.txt
+
+# LAYOUT
+# The floorplan, power grid and placement rules come from the flow's own make
+# file, which reads NETLIST, SDC_FUNC and the tool variables.
+-include flow/flow.mk
+ifeq ($(wildcard flow/flow.mk),)
+floorplan place:
+	@echo "flow/flow.mk is missing, so there is no layout yet" >&2; exit 1
+endif
+PLACED_DEF ?= $(BUILD)/flow/place/mendon.def
+
+# SIGN-OFF
+SIGNOFF := signoff
+SIGNOFF_CONFIG := signoff/mendon.toml
+
+early: place
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(PLACED_DEF) --out $(BUILD)/signoff_early
+
+early-synth: synth
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(NETLIST) --out $(BUILD)/signoff_early_synth
+
+bench:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff_bench
+
+check:
+	$(SIGNOFF) validate $(SIGNOFF_CONFIG)
+	$(SIGNOFF) lock
+
+model:
+	python3 -m pytest -q model
+
+ci: check model bench early check-floorplan check-floorplan-fault
+
+clean:
+	rm -rf $(STAMPS) $(SYNTH_DIR) $(BUILD)/flow $(BUILD)/signoff_early $(BUILD)/signoff_early_synth $(BUILD)/signoff_bench

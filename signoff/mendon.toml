@@ -1,0 +1,25 @@
+include = "signoff/mendon.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/mendon.v"
+def = "build/flow/final/final.def"
+gds = "build/flow/final/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/fakeram_256x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched into chains after the floorplan; the RTL ties scan_out low"
