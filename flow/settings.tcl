@@ -1,0 +1,76 @@
+# PLATFORM
+set site_name        asap7sc7p5t
+set site_width       0.054
+set row_height       0.27
+set macro_master     fakeram_256x64
+set tap_master       TAPCELL_ASAP7_75t_R
+set scan_pattern     {^DFFHQNx([0-9]+)_ASAP7_75t_(R|L|SL)$}
+set scan_target      SDFHx%s_ASAP7_75t_%s
+
+# FLOORPLAN
+set core_margin      2.16               ;# die to core on every side
+
+# The core is sized for 63% from the placed area. Its height is the 85.32 um
+# of the two macro rows plus a multiple of 2.16 um, so the north macros stay
+# on their grid and end 0.12 um below the core edge.
+set core_sites       4909               ;# 265.086 um
+set core_rows        492                ;# 132.84 um
+set target_util      63.0               ;# cells, taps and macros over the core, percent
+set util_tolerance   1.0
+
+# Macros stand on a 0.432 x 2.16 um grid, where sites, rows and the M4 and M5
+# tracks all line up. The row pitch of 43.2 um leaves 1.2 um between the
+# macro rows, and the pair pitch of 26.784 um leaves a 10.064 um pin channel.
+set macro_grid_x     0.432
+set macro_grid_y     2.16
+set macro_pair_pitch 26.784             ;# MY origin to R0 origin
+set macro_pair_step  44.064             ;# first pair to second pair
+set macro_row_pitch  43.2
+set macro_halo_x     1.08
+set macro_halo_y     1.08
+
+# TAPS
+set tap_distance     25                 ;# tapcell step, as the platform's own script
+set tap_reach        30                 ;# kit limit from any cell to a tap along each well
+
+# PINS
+set pin_layer_south  M5
+set pin_layer_west   M4
+set pin_depth        0.6                ;# pin shape length into the die
+set pin_corner_keep  12.0               ;# no pin closer to a die corner
+set west_pin_pitch   1.2
+
+# ROUTING
+set signal_layers    M2-M7
+set clock_layers     M4-M7
+set top_signal_layer M7
+
+# POWER GRID
+set rail_width       0.018
+set rail_pitch       0.54
+set m5_width         0.12
+set m5_spacing       0.072
+set m5_pitch         2.16
+set m5_offset        0.3
+set m6_width         0.288
+set m6_spacing       0.096
+set m6_pitch         5.4
+set m6_offset        0.513
+set m7_width         0.544              ;# odd multiple of 32 nm, under the 0.64 um M7 limit
+set mesh_width       1.6                ;# M8 and M9
+set m8_pitch         10.8
+set m8_spacing       3.8
+set m8_offset        2.75
+set m9_pitch         10.8
+set m9_spacing       3.8
+set m9_offset        5.4
+set v6_cut_pitch     0.078              ;# the stock pitch breaks the 45 nm V6 spacing
+set v8_cut_pitch     0.114
+set supply_voltage   0.63               ;# SS corner
+set m8_resistance    8.4e-3
+set m9_resistance    8.9e-3
+
+# PLACEMENT
+set place_density    0.70
+set setup_margin     0
+set scan_chains      16

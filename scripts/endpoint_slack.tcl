@@ -1,0 +1,51 @@
+foreach lib $::env(LIB_FILES) { read_liberty $lib }
+read_db $::env(RESULTS_DIR)/place.odb
+read_sdc $::env(SDC_FUNC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+
+proc worst_setup {name pins} {
+    if {[llength $pins] == 0} {
+        puts [format "%-10s no endpoints found" $name]
+        return
+    }
+    set worst ""
+    foreach path [find_timing_paths -to $pins -path_delay max -group_path_count [llength $pins] -endpoint_path_count 1] {
+        set slack [get_property $path slack]
+        if {$worst eq "" || $slack < $worst} {
+            set worst $slack
+            set pin [get_full_name [get_property $path endpoint]]
+        }
+    }
+    puts [format "%-10s endpoints %5d  worst setup slack %7.1f ps  at %s" $name [llength $pins] $worst $pin]
+}
+
+# ENABLE GROUP
+# The clones are the registers that sample the sample_en port directly.
+set clone_inputs [get_fanout -from [get_ports sample_en] -endpoints_only -flat]
+set clone_outputs {}
+foreach pin $clone_inputs {
+    set inst [get_cells -of_objects $pin]
+    foreach output [get_pins -of_objects $inst -filter "direction == output"] {
+        lappend clone_outputs $output
+    }
+}
+# Scan inputs are left out, since the chains run through the clones too.
+set enable_pins {}
+foreach pin [get_fanout -from $clone_outputs -endpoints_only -flat] {
+    if {[get_property $pin lib_pin_name] ni {SI SE}} { lappend enable_pins $pin }
+}
+puts "enable clones: [llength $clone_inputs] registers"
+worst_setup enable $enable_pins
+
+# BROADCAST GROUP
+set broadcast_pins {}
+foreach inst [get_cells -hierarchical *] {
+    set name [get_full_name $inst]
+    if {![regexp {u_correlator.*[./]a_reg} $name]} { continue }
+    if {![get_property [get_property $inst liberty_cell] is_sequential]} { continue }
+    foreach pin [get_pins -of_objects $inst -filter "direction == input"] {
+        if {[get_property $pin lib_pin_name] eq "D"} { lappend broadcast_pins $pin }
+    }
+}
+worst_setup broadcast $broadcast_pins

@@ -1,0 +1,27 @@
+foreach lef $::env(LEF_FILES) { read_lef $lef }
+read_def $::env(DEF)
+
+# VIEW
+gui::set_display_controls "Nets/Power" visible false
+gui::set_display_controls "Nets/Ground" visible false
+gui::set_display_controls "Layers/*" visible false
+gui::set_display_controls "Instances/Physical/*" visible true
+gui::set_display_controls "Misc/Instances/Names" visible false
+gui::set_display_controls "Misc/Instances/Pins" visible false
+
+# UNITS
+# Only registers keep their unit's name in the flat netlist, so each colour
+# marks where the placer put one unit's registers.
+set group 0
+foreach unit {u_beamformer u_buffer_a u_buffer_b u_interpolator u_rotator
+              u_combiner u_correlator u_estimator u_control} {
+    select -type Inst -name "${unit}*" -highlight $group
+    incr group
+}
+
+set die [[ord::get_db_block] getDieArea]
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+save_image -width 2400 \
+    -area [list 0 0 [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]] \
+    $::env(PNG)
+exit
