@@ -13,7 +13,7 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from mendon_model import (D_MAX, FILL, OP_APPLY, OP_HANDOVER, OP_READ, OP_WRITE,  # noqa: E402
+from mendon_model import (D_MAX, FILL, LAGS, OP_APPLY, OP_HANDOVER, OP_READ, OP_WRITE,  # noqa: E402
                           REG_ACC_LOG, REG_COMB_SHIFT, REG_DEPTH_A, REG_DEPTH_B, REG_INTERP,
                           REG_NCO_FREQ, REG_NCO_PHASE, REG_SHIFT, REG_WA, REG_WB, RESET_VALUES,
                           Mendon, beamform, case_text)
@@ -162,7 +162,7 @@ class Case:
             self.write(first, [values[a] for a in range(first, last + 1)])
 
     # OUTPUT
-    def finish(self, lags=64):
+    def finish(self, lags=LAGS):
         epochs = Mendon(lags).run(self.stim, self.packets, self.ready)
         outputs, responses, reports = case_text(epochs)
         folder = os.path.join(CASES, self.name)

@@ -4,7 +4,7 @@ from fractions import Fraction
 
 FILL = 8320
 D_MAX = 8160
-LAGS = 64
+LAGS = 72
 MASK32 = 0xFFFFFFFF
 
 # Margins the model demands before it trusts a decision that depends on the

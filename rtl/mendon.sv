@@ -1,5 +1,5 @@
 // Dual-beam handover combiner, top level.
-module mendon #(parameter int LAGS = 64) (
+module mendon #(parameter int LAGS = 72) (
   input  logic clk,
   input  logic rst_n,
   input  logic sample_en,
