@@ -37,7 +37,8 @@ Port                  Dir   Width Edge   Meaning
 Subarray order is ``sub0_i, sub0_q, sub1_i, ... sub3_q``. A word moves on a
 packet port in each cycle in which both valid and ready are high. The modem
 may hold ``pkt_out_ready`` low for any time, and the block may hold
-``pkt_in_ready`` low. Neither valid depends on the other side's ready. Once
+``pkt_in_ready`` low. ``pkt_in_ready`` comes from a register, so it is low for
+one cycle after every header and every last word that the block takes. Neither valid depends on the other side's ready. Once
 ``pkt_out_valid`` is high it stays high, with the same word and last bit,
 until the word is taken.
 
@@ -161,23 +162,29 @@ Conflicts and order
 Case                                Outcome
 ================================== ================================================
 WRITE while an APPLY is busy        the whole packet writes nothing; refused +1
+(busy when its header is taken)
 WRITE of a value out of range       that register keeps its value; refused +1
-(depth over 8,160, ACC_LOG outside  once per packet; the others are written
-8 to 12)
+(depth over 8,160, ACC_LOG outside  once per well-formed packet; the others are
+8 to 12)                            written
 WRITE or READ with an address       malformed: nothing written and no response;
 outside its readable or writable    malformed +1
 set, or length out of range
 Unknown opcode                      malformed +1
-``pkt_in_last`` before the last     malformed +1; a WRITE keeps the words already
-word that the length gives          written, a command does nothing
-No ``pkt_in_last`` on the last      malformed +1; the words up to and with the next
-word that the length gives          ``pkt_in_last`` are taken and dropped
+``pkt_in_last`` before the last     malformed +1; a WRITE keeps the words before
+word that the length gives          the one with ``pkt_in_last``, which is not
+                                    written; a command does nothing
+No ``pkt_in_last`` on the last      malformed +1; that word is not written, and the
+word that the length gives          words up to and with the next ``pkt_in_last``
+                                    are taken and dropped
 Read response and reports ready     a packet is sent whole; between packets a read
 together                            response goes first
 Several reports waiting             sent in the order of their accumulations
-Report FIFO full (4 reports)        the new report is dropped; dropped reports +1
-Second READ while a response is     after its header is taken, ``pkt_in_ready``
-waiting or being sent               stays low until the first response has gone
+Report FIFO full (4 reports,        the new report is dropped; dropped reports +1
+the one being sent included)
+Any packet after a READ             after the READ's header is taken,
+                                    ``pkt_in_ready`` stays low until the whole
+                                    response has been loaded for sending, so no
+                                    later packet can change what it reads
 READ of a shadow register           returns the shadow value, not the one in force
 ================================== ================================================
 

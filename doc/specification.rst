@@ -76,12 +76,9 @@ macro ``m mod 8`` at row ``(m / 8) mod 256``, so a buffer holds 2,048 words,
 8,192 samples.
 
 The depth D of a beam is the delay that the modem programs above the buffer's
-least delay. It ranges from 0 to **8,160** samples (``D_MAX``). The buffer
-keeps 8,192 samples, and a read at the largest depth must still find the four
-taps of the interpolator and the two words that are read ahead of them. The
-32 samples (8 words) between ``D_MAX`` and the capacity cover those three words
-and the write pipeline, with margin. A write of a larger depth is refused
-(see the interface specification).
+least delay. It ranges from 0 to **8,160** samples (``D_MAX``). A write of a
+larger depth is refused (see the interface specification). The margin is
+derived below.
 
 For output slot s the buffers deliver
 
@@ -94,14 +91,22 @@ where ``D_A(s)`` and ``D_B(s)`` are the depths in force for slot s. Every beam
 sample is therefore used exactly once while a depth is constant, and a depth
 step of one repeats or skips exactly one sample.
 
-Access schedule. Per beam there is one word write and at most three word reads
-per four enabled cycles. A word is written in the enabled cycle after its last
-sample has been packed. Reads use the other three phases of the slot counter
-modulo 4, so no macro sees two accesses in one cycle. A depth change is taken
-only at a slot that is a multiple of four (an APPLY for another slot is
-refused). In the four enabled cycles before such a slot the buffer reads the
-three words that the new depth needs, so the first slot under the new depth
-already has all of its taps.
+Access schedule. Per beam there is one word write per four enabled cycles, in
+the enabled cycle after the word's last sample (phase 0). In steady state one
+word is read per four enabled cycles, at phase (D + 1) mod 4, or at phase 3
+when that would be phase 0, into a window of two words from which the lane
+select takes the four taps. No macro therefore sees two accesses in one cycle,
+and an assertion in the buffer checks it. A depth change is taken only at a
+slot that is a multiple of four (an APPLY for another slot is refused). In the
+eight enabled cycles before the first slot under the new depth, the buffer
+reads the two words that the new depth needs into a staging register, in
+phases that the old schedule leaves free, and loads them into the window at
+once. Slots before the change still see the old depth.
+
+Largest depth. Word W is overwritten when word W + 2048 is written. The reads
+at a depth change are the binding case, and they are safe while
+``floor((D + 2) / 4) <= 2047``, up to D = 8,189. ``D_MAX`` = 8,160 leaves 29
+samples of margin.
 
 The macros' clock pins are behind the beam's clock gate, which is enabled in
 enabled cycles only (and during reset). A gap therefore gives a macro no clock
@@ -229,13 +234,14 @@ means that beam B leads beam A by l samples, ``b[s] ~ a[s + l] e^(j phi)``:
 raising D_B by l aligns them. Lag 0 is equal content at the combiner's inputs.
 
 Below 64 lags (LAGS from 20 up, even), the 64-lag window takes
-``K = ceil(64/LAGS)`` accumulations. Accumulation j uses window index
-``i = j mod K``, delays B by ``i * LAGS`` more, and cell k then holds lag
-``k + i * LAGS - 32``. Such a build misses the estimate rate. This build uses
-LAGS = 64 (see Size below).
+``K = ceil(64/LAGS)`` accumulations. A is then delayed by 32, accumulation j
+(counted from the first after reset) uses window index ``i = j mod K``,
+delays B by ``i * LAGS`` more, and cell k holds lag ``k + i * LAGS - 32``.
+Such a build misses the estimate rate. This build uses LAGS = 72 (see Size
+below), so its window runs from -36 to 35.
 
 An accumulation covers ``2^ACC_LOG`` slots, ACC_LOG from 8 to 12 (12 after
-reset, 4,096 slots), and starts at every slot that is a multiple of
+reset, 4,096 slots), with the ACC_LOG in force at its first slot, and starts at every slot that is a multiple of
 ``2^ACC_LOG`` once the block has filled (see Reset and fill). Accumulations
 follow each other with no gap. A change of ACC_LOG takes effect with an APPLY,
 whose slot must then be a multiple of the new length.
@@ -299,19 +305,21 @@ Stage                                            Cycles
 =============================================== ======
 Input registers                                  1
 Beamformer: multiply 2, sums 1, round 1          4
-Packing register and the word's last sample      1 + 3
-Write register to the far buffer                 1
-SRAM write and read at D = 0                     2
-Read register (window) and lane select           2
-Interpolator centre                              1
+Alignment buffer at D = 0: the word's last       9
+sample 3, packing and write 1, SRAM read 2,
+window 1, lane select 1, interpolator centre 1
 Interpolator: multiply 2, sum and round 1        3
 NCO rotator: table 1, multiply 2, round 1        4
 Combiner: multiply 2, sum and round 1            3
 Output register                                  1
-Total                                            27
+Total                                            25
 =============================================== ======
 
-The RTL may move a cycle between stages. Beam A waits in a delay line of the
+The packing register doubles as the write register, which the plan had as a
+stage of its own, so the total is 25 cycles, three below the limit. The
+testbench measures 25 in the workload and latency runs.
+
+Beam A waits in a delay line of the
 interpolator's and rotator's length, so both beams reach the combiner with the
 same slot.
 
@@ -341,8 +349,10 @@ Size
 ----
 
 LAGS sets the size, planned at 64 and accepted from 20 to 72. The first
-synthesis counts the cells. It is then set between 64 and 72 to come nearest
-82,000, or left at 64 if 64 is already over. The runs record gives the count.
+synthesis counts the cells, and LAGS is then set between 64 and 72 to come
+nearest 82,000. The first full synthesis gave 66,686 cells at 64 lags and
+71,216 at 72 (runs record, run 1), so LAGS is 72. Scan, the clock tree and
+timing repair add cells after synthesis.
 
 Floorplan
 ---------
