@@ -1,0 +1,15 @@
+MENDON-HHC runs
+===============
+
+One line per run that decided something. Setup and hold slack are at SS with
+the func SDC unless the record says otherwise; before the clock tree they use
+ideal clocks. Area is the standard-cell area without macros, taps and fill.
+
+===== ========== ============ ========= ========== ======= ======== ===== ========== =======================
+Run    Commit     Stage        WNS (ps)  TNS (ps)   Hold    Overflow DRC   Area (um2) Record
+===== ========== ============ ========= ========== ======= ======== ===== ========== =======================
+1      bb29432    synthesis    +1 (est.) 0 (est.)   n/a     n/a      n/a   9,647      run01_synthesis.rst
+2      03eb294    placement    +1.5      0          n/a     n/a      n/a   9,830      run02_placement.rst
+3      bb29432    bench        n/a       n/a        n/a     n/a      n/a   n/a        run03_bench.rst
+4      dfb9c5b    mutants      n/a       n/a        n/a     n/a      n/a   n/a        run04_mutants_coverage.rst
+===== ========== ============ ========= ========== ======= ======== ===== ========== =======================
