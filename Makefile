@@ -32,7 +32,7 @@ SYNTH_EFFORT ?= high
 UNITS ?=
 SYNTH_SETTINGS = lags=$(LAGS) vt=$(SYNTH_VT) effort=$(SYNTH_EFFORT) units=$(UNITS) threads=$(THREADS) $(TOOL_VERSIONS)
 
-.PHONY: all synth synth-units floorplan place early early-synth bench check model ci clean FORCE
+.PHONY: all synth synth-units floorplan place early early-synth bench check model gate gate-fault ci clean FORCE
 all: synth
 
 synth: $(NETLIST)
@@ -69,7 +69,19 @@ early-synth: synth
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(NETLIST) --out $(BUILD)/signoff_early_synth
 
 bench:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff_bench
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_bench
+
+# FLOW GATE
+# Negative slack or router violations fail CI unless signoff/pending lists them.
+FLOW_GATE = python3 scripts/flow_gate.py --place-log $(BUILD)/flow/place/place.log
+
+gate: place
+	$(FLOW_GATE)
+
+gate-fault: place
+	mkdir -p $(BUILD)/flow/fault
+	sed 's/^worst slack max .*/worst slack max -5.0/' $(BUILD)/flow/place/place.log > $(BUILD)/flow/fault/place_negative.log
+	! python3 scripts/flow_gate.py --pending /dev/null --place-log $(BUILD)/flow/fault/place_negative.log
 
 check:
 	$(SIGNOFF) validate $(SIGNOFF_CONFIG)
@@ -78,7 +90,7 @@ check:
 model:
 	python3 -m pytest -q model
 
-ci: check model bench early check-floorplan check-floorplan-fault
+ci: check model bench synth place check-floorplan check-floorplan-fault early gate gate-fault
 
 clean:
 	rm -rf $(STAMPS) $(SYNTH_DIR) $(BUILD)/flow $(BUILD)/signoff_early $(BUILD)/signoff_early_synth $(BUILD)/signoff_bench
