@@ -28,7 +28,7 @@ Findings
        edge. The project's macro model makes the read data unknown after an
        edge with ``ce_in`` low, so the fault cannot hide.
      - bench run ``gaps``; gate simulation in sign-off
-     - planned
+     - passes (run 3); gate simulation not run yet
    * - R2
      - high
      - With A broadcast and B shifted, the cells only see B ahead of A, and the
@@ -38,7 +38,7 @@ Findings
        -LAGS/2 to LAGS/2 - 1 with lag 0 at equal content. The A delay line
        includes the interpolator's centre.
      - bench runs ``lags`` and ``handover``
-     - planned
+     - passes (run 3)
    * - R3
      - medium
      - The latency table counted a word's last sample, not its first, and left
@@ -46,7 +46,7 @@ Findings
      - Depth is counted above the buffer's minimum; the table is recounted
        (specification, Latency and throughput).
      - bench run ``latency`` at D = 0 and 4k+1 to 4k+3
-     - planned
+     - passes, 25 cycles (run 3)
    * - R4
      - medium
      - A depth and an interpolator phase applied in the same cycle act on
@@ -54,7 +54,7 @@ Findings
      - Every update names its slot, and its strobe travels with that sample
        (the tag bus).
      - bench run ``depthstep``
-     - planned
+     - passes (run 3)
    * - R5
      - high
      - Clock gates with a constant enable and ``scan_en`` held at 1 leave
@@ -63,7 +63,7 @@ Findings
        ungated. The flow's SDC leaves ``scan_en`` free; sign-off holds it at 0
        in ``func`` only.
      - no unconstrained endpoint after the tree; shift hold at FF in sign-off
-     - planned
+     - open: no clock tree yet
    * - R6
      - medium
      - Gating ``pkt_in_ready`` from the reset pin cannot meet 350 + 350 + 21 ps;
@@ -72,7 +72,7 @@ Findings
      - The three outputs are ANDed with the reset's port register. The minimum
        reset length is 8 cycles. The fill holds ``out_valid`` and reports back.
      - bench run ``reset``; four-state reset check
-     - planned
+     - bench run passes (run 3); four-state check not run yet
    * - R7
      - medium
      - A read phase that follows D mod 4 meets the write phase in one macro
@@ -81,28 +81,28 @@ Findings
        largest D (8,160) is derived in the specification.
      - bench run ``dsweep``; an assertion in the buffer that no macro gets two
        accesses in a cycle
-     - planned
+     - passes (run 3); the assertion held in the buffer's unit runs
    * - R8
      - high
      - Channel rows between macros are too short for the stock tap script, so
        they fail the tap distance rule.
      - The floorplan script places a tap at both ends of every channel row.
      - ``signoff --early`` on the placed design; the floorplan check in CI
-     - planned
+     - passes at placement (run 2)
    * - R9
      - medium
      - A one-cycle 8x10 multiply in the combiner cannot meet the period on
        this kit.
      - Every multiply takes two cycles.
      - trial synthesis and placement at 694 ps
-     - planned
+     - met at placement (run 2)
    * - R10
      - medium
      - The first area budget left too little area per cell.
      - About 0.11 um2 a cell and a core of about 277 x 139 um; the outline is
        fixed from the measured area at RTL freeze.
      - first synthesis and placement
-     - planned
+     - 63.0% at placement (run 2); 0.145 um2 a cell (run 1)
    * - S1
      - high
      - A depth change in traffic: the read register holds words of the old
@@ -112,14 +112,14 @@ Findings
        buffer reads the new depth's three words in the free phases before that
        slot, and the taps come from the window, not from a shift register.
      - bench run ``depthstep``
-     - planned
+     - passes (run 3)
    * - S2
      - high
      - A reset that lies wholly inside an enable gap: the gated control state
        gets no clock edge and keeps its old state.
      - Every clock gate is also enabled by its region's reset.
      - bench run ``reset``
-     - planned
+     - passes (run 3)
    * - S3
      - high
      - A valid bit frozen by a gap is taken again by free-running logic, so the
@@ -129,7 +129,7 @@ Findings
        requests the other way are held until an enabled cycle.
      - bench checks of its own (``out_valid`` once per enabled cycle), runs
        ``gaps`` and ``packets``
-     - planned
+     - passes (run 3)
    * - S4
      - medium
      - A write to a shadow register while an earlier update's strobe is still
@@ -137,7 +137,7 @@ Findings
      - The shadow registers are locked from an APPLY until its strobe has
        passed the combiner. Writes and a second APPLY are refused and counted.
      - bench run ``packets``
-     - planned
+     - passes (run 3)
    * - S5
      - medium
      - A commanded sample number means different samples of A and B when their
@@ -146,7 +146,7 @@ Findings
        around the memories with the D = 0 latency (specification, Samples and
        slots).
      - bench runs ``handover`` and ``depthstep``
-     - planned
+     - passes in workload and depthstep, whose depths differ by up to 3,000 (run 3)
 
 Not adopted
 -----------
