@@ -260,7 +260,7 @@ wins. The report carries:
 * Doppler: the phase minus the previous accumulation's phase, modulo 2^16, as a
   signed 16-bit number of 2^-16 turns per accumulation; it is marked valid when
   an earlier accumulation exists since the last reset (whether or not its
-  report was dropped);
+  report was dropped), and it is zero while not valid;
 * slot: the first slot of the accumulation;
 * window index i (0 for LAGS >= 64).
 

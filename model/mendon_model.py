@@ -786,7 +786,7 @@ class Mendon:
 
 def report_words(report):
     lag = report['lag'] & 0xFF
-    mask4 = MASK32 if report['valid'] else 0xFFFF0000
+    mask4 = MASK32
     return [
         ((OP_REPORT << 24) | 4, MASK32),
         (report['slot'] & MASK32, MASK32),

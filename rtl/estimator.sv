@@ -216,7 +216,7 @@ module estimator #(
       rep_win <= peak_win;
       rep_mag <= peak_mag;
       rep_phase <= z;
-      rep_dopp <= z - previous_phase;
+      rep_dopp <= have_previous ? z - previous_phase : 16'd0;
       rep_dvalid <= have_previous;
       previous_phase <= z;
     end
