@@ -4,10 +4,15 @@ SYNTH = gatesyn
 SYNTH_SCRIPT = tools/synth.tcl
 PNR = laypnr -threads $(THREADS) -no_init -no_splash -exit
 SIM = poppy sim
-EQUIV = eqcheck --threads $(THREADS)
+EQUIV = eqcheck
 
 TOOL_VERSIONS := $(shell gatesyn --version; laypnr --version; poppy --version; eqcheck --version)
 
 # Synthesis takes its settings as words of the form name=value.
 synth_command = $(SYNTH) $(SYNTH_SCRIPT) out=$(1) threads=$(THREADS) "lags=$(LAGS)" effort=$(SYNTH_EFFORT) libs=$(LIB_DIR) \
 	"vt=$(SYNTH_VT)" "rtl=$(RTL_FILES)" "units=$(UNITS)" sdc=$(SDC_FUNC)
+
+# The simulator takes a file list, a top, a seed and a thread count. Gate-level
+# runs leave out the cells' timing.
+sim_command = $(SIM) -f $(1) --top $(2) --seed $(3) --threads $(4) $(5)
+SIM_GATE_OPTIONS = -nospecify
