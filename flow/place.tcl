@@ -17,6 +17,11 @@ global_placement -timing_driven -density $place_density
 source [file join [file dirname [info script]] scan_stitch.tcl]
 write_def $results/global.def
 
+# PORT BUFFERS
+# Every signal port, the scan ports included, gets a buffer of its own, so
+# that no pin of the block meets a gate or register inside directly.
+buffer_ports
+
 # REPAIR
 estimate_parasitics -placement
 repair_design

@@ -10,11 +10,12 @@ set scan_target      SDFHx%s_ASAP7_75t_%s
 # FLOORPLAN
 set core_margin      2.16               ;# die to core on every side
 
-# The core is sized for 63% from the placed area. Its height is the 85.32 um
-# of the two macro rows plus a multiple of 2.16 um, so the north macros stay
-# on their grid and end 0.12 um below the core edge.
-set core_sites       4909               ;# 265.086 um
-set core_rows        492                ;# 132.84 um
+# The core is sized for 63% from the placed area at LAGS 72 (22,925 um2 of
+# cells, taps and macros). Its height is the 85.32 um of the two macro rows
+# plus 25 steps of 2.16 um, so the north macros stay on their grid and end
+# 0.12 um below the core edge, and the width takes up the rest.
+set core_sites       4837               ;# 261.198 um
+set core_rows        516                ;# 139.32 um
 set target_util      63.0               ;# cells, taps and macros over the core, percent
 set util_tolerance   1.0
 
@@ -74,3 +75,20 @@ set m9_resistance    8.9e-3
 set place_density    0.70
 set setup_margin     0
 set scan_chains      16
+set dont_use         {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+# CLOCK TREE
+set clock_buffers    {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_max_skew   40                 ;# ps, under the 60 ps target to leave room for routing
+set clock_estimate_layer M5
+set clock_ndr_width  {M4:M7 *2}
+set clock_ndr_spacing {M4:M7 *2}
+set clock_gate_cells ICG*
+set hold_margin      10                 ;# ps, at both corners
+set hold_cells       {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+
+# FILL
+# Each threshold flavour has its own implant layer, so every flavour needs
+# its own fillers.
+set filler_cells     {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

@@ -1,0 +1,80 @@
+source [file join [file dirname [info script]] settings.tcl]
+set results $::env(RESULTS_DIR)
+set_thread_count $::env(THREADS)
+
+# DESIGN
+define_corners ss ff
+foreach lib $::env(LIB_FILES) { read_liberty -corner ss $lib }
+foreach lib $::env(FAST_LIB_FILES) { read_liberty -corner ff $lib }
+read_db $::env(INPUT_DIR)/place.odb
+read_sdc $::env(SDC_FUNC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $dont_use
+unset_dont_use $hold_cells
+
+# CLOCK WIRES
+# The platform estimates clock wires at the resistance of the lower layers.
+# The tree is routed on M4 to M7, so it is estimated on M5.
+set_wire_rc -clock -layer $clock_estimate_layer
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# CLOCK TREE
+# The macros hang on their beam's clock gate like the registers of the
+# buffer, so the tree balances them with everything else. Without a skew
+# bound the builder would trade skew for setup slack.
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+    -max_skew $clock_max_skew -apply_ndr none
+
+# CLOCK RULE
+# Every net of the tree above the leaves takes the wide rule. The leaves reach
+# pins on M1 and keep the default rule.
+create_ndr -name clock_rule -width $clock_ndr_width -spacing $clock_ndr_spacing
+set ruled 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} { continue }
+    set leaf 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isSequential]} { set leaf 1; break }
+        if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} { set leaf 1; break }
+    }
+    if {$leaf} { continue }
+    assign_ndr -ndr clock_rule -net [$net getName]
+    incr ruled
+}
+puts "clock rule on $ruled nets"
+
+# CONSTRAINTS AFTER THE TREE
+# Port budgets now count from the mean clock arrival at the registers.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_latency -digits 1
+
+# REPAIR
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+# REPORTS
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 1 > $results/worst_paths.rpt
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 1 > $results/worst_hold.rpt
+foreach corner {ss ff} {
+    puts [format "worst setup %s %.1f ps, hold %s %.1f ps" $corner \
+        [worst_slack -max -corner $corner] $corner [worst_slack -min -corner $corner]]
+}
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_clock_skew -digits 1
+report_design_area
+
+# RESULTS
+write_db      $results/cts.odb
+write_def     $results/cts.def
+write_verilog $results/cts.v
