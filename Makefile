@@ -58,6 +58,9 @@ floorplan place:
 endif
 PLACED_DEF ?= $(BUILD)/flow/place/mendon.def
 
+# OWN CHECKS
+include scripts/checks.mk
+
 # SIGN-OFF
 SIGNOFF := signoff
 SIGNOFF_CONFIG := signoff/mendon.toml

@@ -1,5 +1,7 @@
 include = "signoff/mendon.limits.toml"
 design = "design.json"
+# Gate simulation of about 80,000 cells and the decks take longer than the defaults allow.
+patience = 3
 
 [files]
 synth = "build/synth/mendon.v"
