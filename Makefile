@@ -32,7 +32,7 @@ SYNTH_EFFORT ?= high
 UNITS ?=
 SYNTH_SETTINGS = lags=$(LAGS) vt=$(SYNTH_VT) effort=$(SYNTH_EFFORT) units=$(UNITS) threads=$(THREADS) $(TOOL_VERSIONS)
 
-.PHONY: all synth synth-units floorplan place early early-synth bench check model gate gate-fault ci clean FORCE
+.PHONY: all synth synth-units floorplan place early early-synth bench check model gate gate-fault clock-skew-fault ci clean FORCE
 all: synth
 
 synth: $(NETLIST)
@@ -78,8 +78,12 @@ bench:
 # Negative slack or router violations fail CI unless signoff/pending lists them.
 FLOW_GATE = python3 scripts/flow_gate.py --place-log $(BUILD)/flow/place/place.log
 
-gate: place
-	$(FLOW_GATE)
+gate: final
+	$(FLOW_GATE) --route-log $(BUILD)/flow/route/route.log $(BUILD)/flow/final/eco.log
+
+# The skew check must fail with a limit that no tree meets.
+clock-skew-fault: cts
+	! $(MAKE) --no-print-directory clock-skew SKEW_LIMIT=1
 
 gate-fault: place
 	mkdir -p $(BUILD)/flow/fault
@@ -93,7 +97,8 @@ check:
 model:
 	python3 -m pytest -q model
 
-ci: check model bench synth place check-floorplan check-floorplan-fault early gate gate-fault
+ci: check model bench synth place check-floorplan check-floorplan-fault early final gate gate-fault \
+    equiv xcheck xcheck-fault scan-shift scan-shift-fault slvt-share slvt-share-fault clock-skew-fault
 
 clean:
 	rm -rf $(STAMPS) $(SYNTH_DIR) $(BUILD)/flow $(BUILD)/signoff_early $(BUILD)/signoff_early_synth $(BUILD)/signoff_bench

@@ -27,7 +27,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--pending", default="signoff/pending")
     parser.add_argument("--place-log", required=True)
-    parser.add_argument("--route-log")
+    parser.add_argument("--route-log", nargs="+", help="the routing and ECO logs, in the order they ran")
     args = parser.parse_args()
 
     listed = pending_keys(args.pending) if Path(args.pending).exists() else set()
@@ -44,10 +44,10 @@ def main():
 
     # ROUTING
     if args.route_log:
-        text = Path(args.route_log).read_text()
+        text = "\n".join(Path(path).read_text() for path in args.route_log)
         wns = last_number(text, r"^worst slack max (-?[0-9.]+)", "routed setup slack")
         hold = last_number(text, r"^worst slack min (-?[0-9.]+)", "routed hold slack")
-        drc = last_number(text, r"^router violations ([0-9]+)", "router violations")
+        drc = last_number(text, r"^drc markers after [^:]*: ([0-9]+)", "router violations")
         print(f"routed setup WNS {wns:+.1f} ps, hold {hold:+.1f} ps, router violations {drc:.0f}")
         if wns < 0 and "route_setup_slack" not in listed:
             failures.append(f"routed setup WNS {wns:+.1f} ps")
