@@ -3,7 +3,9 @@ MENDON-HHC runs
 
 One line per run that decided something. Setup and hold slack are at SS with
 the func SDC unless the record says otherwise; before the clock tree they use
-ideal clocks. Area is the standard-cell area without macros, taps and fill.
+ideal clocks, and hold is the worst of SS and FF after it. Area is the
+standard-cell area without macros, taps and fill; (p) marks the placed area
+where the final one was not reported.
 
 ===== ========== ============ ========= ========== ======= ======== ===== ========== =======================
 Run    Commit     Stage        WNS (ps)  TNS (ps)   Hold    Overflow DRC   Area (um2) Record
@@ -12,4 +14,5 @@ Run    Commit     Stage        WNS (ps)  TNS (ps)   Hold    Overflow DRC   Area 
 2      03eb294    placement    +1.5      0          n/a     n/a      n/a   9,830      run02_placement.rst
 3      bb29432    bench        n/a       n/a        n/a     n/a      n/a   n/a        run03_bench.rst
 4      dfb9c5b    mutants      n/a       n/a        n/a     n/a      n/a   n/a        run04_mutants_coverage.rst
+5      7ca70f2    final        +6.9      0          +8.2    0        0     11,435 (p) run05_layout.rst
 ===== ========== ============ ========= ========== ======= ======== ===== ========== =======================
