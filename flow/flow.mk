@@ -63,6 +63,7 @@ $(eval $(call stamp_rule,cts_report,scripts/clock_skew.tcl $(CORNER_INPUTS) $(FL
 $(eval $(call stamp_rule,route,flow/route.tcl $(CORNER_INPUTS) $(FLOW_OUT)/cts/cts.odb))
 $(eval $(call stamp_rule,final,flow/eco.tcl $(CORNER_INPUTS) $(RCX_RULES) $(FLOW_OUT)/route/route.odb))
 $(eval $(call stamp_rule,final_report,scripts/clock_skew.tcl $(CORNER_INPUTS) $(RCX_RULES) $(FLOW_OUT)/final/final.odb))
+$(eval $(call stamp_rule,final_endpoints,scripts/endpoint_slack.tcl $(TIMING_INPUTS) $(FLOW_OUT)/final/final.odb))
 $(eval $(call stamp_rule,gds,scripts/def2gds.py $(TECH_FILE) $(GDS_FILES) $(FLOW_OUT)/final/final.def))
 $(eval $(call stamp_rule,views,flow/views.tcl $(SDC_SHIFT) $(CORNER_INPUTS) $(RCX_RULES) $(FLOW_OUT)/final/final.odb))
 $(eval $(call stamp_rule,views_ss,flow/views_corner.tcl $(CORNER_INPUTS) $(FLOW_OUT)/final/final.odb \
@@ -95,7 +96,8 @@ pdn:       $(FLOW_OUT)/pdn/pdn.odb
 place:     $(FLOW_OUT)/place/place.odb $(FLOW_OUT)/place/endpoint_slack.rpt
 cts:       $(FLOW_OUT)/cts/cts.odb $(FLOW_OUT)/cts/clock_skew.rpt
 route:     $(FLOW_OUT)/route/route.odb
-final:     $(FLOW_OUT)/final/final.odb $(FLOW_OUT)/final/clock_skew.rpt $(FLOW_OUT)/final/final.gds
+final:     $(FLOW_OUT)/final/final.odb $(FLOW_OUT)/final/clock_skew.rpt $(FLOW_OUT)/final/final.gds \
+           $(FLOW_OUT)/final/endpoint_slack.rpt
 gds:       $(FLOW_OUT)/final/final.gds
 picture:   $(FLOW_OUT)/place/place.png
 
@@ -126,6 +128,11 @@ $(FLOW_OUT)/place/endpoint_slack.rpt: $(FLOW_STAMPS)/place_report
 	RESULTS_DIR=$(FLOW_OUT)/place \
 	    $(PIN) $(PNR) -log $(FLOW_OUT)/place/endpoint_slack.log scripts/endpoint_slack.tcl > /dev/null
 	grep "^enable\|^broadcast" $(FLOW_OUT)/place/endpoint_slack.log | tee $@
+
+$(FLOW_OUT)/final/endpoint_slack.rpt: $(FLOW_STAMPS)/final_endpoints
+	DB=$(FLOW_OUT)/final/final.odb SPEF=$(FLOW_OUT)/final/final.spef \
+	    $(PIN) $(PNR) -log $(FLOW_OUT)/final/endpoint_slack.log scripts/endpoint_slack.tcl > /dev/null
+	grep "^enable\|^broadcast" $(FLOW_OUT)/final/endpoint_slack.log | tee $@
 
 # The skew check exits with an error when a limit is broken. SKEW_LIMIT and
 # PORT_SPREAD_LIMIT (ps) override the specification's 60 and 30 ps.

@@ -27,6 +27,14 @@ Clock skew (own script)  21.8 ps at SS and 15.7 ps at FF over 13,815 sinks,
 SLVT share               15.5% of 74,967 cells
 ======================= ========================================================
 
+The enable and broadcast groups, timed on the routed and extracted layout at
+SS (``run05_endpoint_slack.rpt``), meet setup with neither pipelined:
+
+::
+
+    enable     endpoints   520  worst setup slack    38.9 ps  at u_control.report_count[2]$_DFF_P_/D
+    broadcast  endpoints   576  worst setup slack   164.7 ps  at u_correlator.g_lag[61].u_cell.a_reg[4]$_DFF_P_/D
+
 Sign-off slack and electrical checks on this layout:
 
 ::

@@ -1,8 +1,18 @@
 foreach lib $::env(LIB_FILES) { read_liberty $lib }
-read_db $::env(RESULTS_DIR)/place.odb
-read_sdc $::env(SDC_FUNC)
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+# A routed database is timed with its tree and extracted wires, a placed one
+# with ideal clocks and estimated wires.
+if {[info exists ::env(SPEF)]} {
+    read_db $::env(DB)
+    set ::clock_tree_built 1
+    read_sdc $::env(SDC_FUNC)
+    set_propagated_clock [all_clocks]
+    read_spef $::env(SPEF)
+} else {
+    read_db $::env(RESULTS_DIR)/place.odb
+    read_sdc $::env(SDC_FUNC)
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    estimate_parasitics -placement
+}
 
 proc worst_setup {name pins} {
     if {[llength $pins] == 0} {
