@@ -32,7 +32,7 @@ SYNTH_EFFORT ?= high
 UNITS ?=
 SYNTH_SETTINGS = lags=$(LAGS) vt=$(SYNTH_VT) effort=$(SYNTH_EFFORT) units=$(UNITS) threads=$(THREADS) $(TOOL_VERSIONS)
 
-.PHONY: all synth synth-units floorplan place early early-synth bench check model gate gate-fault clock-skew-fault ci clean FORCE
+.PHONY: all synth synth-units floorplan place early early-synth bench check model gate gate-fault clock-skew-fault ci signoff clean FORCE
 all: synth
 
 synth: $(NETLIST)
@@ -99,6 +99,11 @@ model:
 
 ci: check model bench synth place check-floorplan check-floorplan-fault early final gate gate-fault \
     equiv xcheck xcheck-fault scan-shift scan-shift-fault slvt-share slvt-share-fault clock-skew-fault
+
+# Everything from a clean checkout to the whole sign-off run and the checks of
+# our own that it does not make.
+signoff: final views check-floorplan xcheck scan-shift slvt-share equiv
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS)
 
 clean:
 	rm -rf $(STAMPS) $(SYNTH_DIR) $(BUILD)/flow $(BUILD)/signoff_early $(BUILD)/signoff_early_synth $(BUILD)/signoff_bench
