@@ -28,7 +28,7 @@ Findings
        edge. The project's macro model makes the read data unknown after an
        edge with ``ce_in`` low, so the fault cannot hide.
      - bench run ``gaps``; gate simulation in sign-off
-     - passes (run 3); gate simulation not run yet
+     - passes in RTL (run 3) and in gate simulation of both netlists (run 6)
    * - R2
      - high
      - With A broadcast and B shifted, the cells only see B ahead of A, and the
@@ -63,7 +63,7 @@ Findings
        ungated. The flow's SDC leaves ``scan_en`` free; sign-off holds it at 0
        in ``func`` only.
      - no unconstrained endpoint after the tree; shift hold at FF in sign-off
-     - open: no clock tree yet
+     - passes: no unconstrained endpoint in either mode, hold at FF +6.8 ps in both modes (run 6)
    * - R6
      - medium
      - Gating ``pkt_in_ready`` from the reset pin cannot meet 350 + 350 + 21 ps;
@@ -72,7 +72,7 @@ Findings
      - The three outputs are ANDed with the reset's port register. The minimum
        reset length is 8 cycles. The fill holds ``out_valid`` and reports back.
      - bench run ``reset``; four-state reset check
-     - bench run passes (run 3); four-state check not run yet
+     - bench run passes (run 3); the four-state check passes after the zero Doppler fix (commit ddde400)
    * - R7
      - medium
      - A read phase that follows D mod 4 meets the write phase in one macro
@@ -88,21 +88,21 @@ Findings
        they fail the tap distance rule.
      - The floorplan script places a tap at both ends of every channel row.
      - ``signoff --early`` on the placed design; the floorplan check in CI
-     - passes at placement (run 2)
+     - passes at placement (run 2) and in sign-off's placement check (run 6)
    * - R9
      - medium
      - A one-cycle 8x10 multiply in the combiner cannot meet the period on
        this kit.
      - Every multiply takes two cycles.
      - trial synthesis and placement at 694 ps
-     - met at placement (run 2)
+     - met at sign-off, setup +10.7 ps at SS (run 6)
    * - R10
      - medium
      - The first area budget left too little area per cell.
      - About 0.11 um2 a cell and a core of about 277 x 139 um; the outline is
        fixed from the measured area at RTL freeze.
      - first synthesis and placement
-     - 63.0% at placement (run 2); 0.145 um2 a cell (run 1)
+     - 63.5% at sign-off (run 6); 0.145 um2 a cell (run 1)
    * - S1
      - high
      - A depth change in traffic: the read register holds words of the old
