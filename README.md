@@ -10,47 +10,77 @@ reports the residual lag, phase and Doppler over an in-band packet stream.
 It is one flat ASAP7 block, `mendon`, at 1.44 GHz (694 ps) at SS, 0.63 V,
 100 C.
 
-<img src="runs/run02_place.png" width="480" alt="placed layout">
+<img src="runs/run05_final_small.png" width="480" alt="routed layout">
 
-*Placed layout of run 2 (LAGS 64): beam A's macros north-west, beam B's
-north-east, the correlator's lag cells and the beamformer between and below.*
+*Routed layout of run 5: beam A's macros north-west, beam B's north-east, the
+correlator between them, the beamformer south-west, control and the output
+stages along the south edge.*
 
-**Status: not signed off.** The RTL is whole at full size and passes its
-testbench, mutant and coverage checks; the flow reaches placement at 694 ps.
-The clock tree, routing, GDS and the whole sign-off run are still open.
+**Status: signed off at its targets.** The whole sign-off run of run 6 gives
+SIGNOFF PASS on the routed block (28 checks passed, 5 not applicable), and
+the project's own checks pass. The figures below come from that run, on the
+layout of run 5 (the flow of commit 7ca70f2 on the RTL of commit ddde400,
+frozen since).
 
 ## Targets and results
 
+Figures from the whole sign-off run of run 6 (layout of run 5, RTL at commit
+ddde400) unless the table names another run.
+
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock at SS with 5% OCV | 694 ps | WNS +1.5 ps at placement, ideal clocks | run 2 |
-| Setup and hold uncertainty | 21 ps, 8 ps | in the SDC of both modes | - |
-| Port budgets (in/out) | as the specification | in the SDC; early check passes | run 1 |
-| Clock skew, every sink | 60 ps | not measured yet (no tree) | - |
-| SLVT share | at most 35% of cells | 8.8% after placement | run 2 |
-| Static IR drop per rail | 3% | 1.2% at placement, default activity (estimate) | run 2 |
-| Utilization of the core | 63% | 63.0% | run 2 |
-| Latency, port to port | at most 28 cycles | 25 | run 3 |
-| Samples per enabled cycle | at least 1.0 | 1.0 | run 3 |
-| Samples per full-window estimate | at most 4,096 | 4,096 | run 3 |
-| Hitless switchover, bit-exact | all bench runs | 10 of 10 pass | run 3 |
-| Size | about 82,000 cells | 71,216 at LAGS 72 (synthesis) | run 1 |
-| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | run 4 |
-| Line and branch coverage | 90% | 99.6%, 99.7% | run 4 |
+| Clock at SS with 5% OCV, func | 694 ps | setup slack +10.7 ps | 6 |
+| Scan shift, SS | 5 ns | setup slack +3,474 ps | 6 |
+| Hold at FF, both modes | >= 0 | +6.8 ps | 6 |
+| Setup and hold uncertainty | 21 ps, 8 ps | in the SDC of both modes, checked by sign-off | 6 |
+| Port budgets (in/out) | as the specification | sign-off sdc and port checks pass | 6 |
+| Clock skew over every sink, macros in | 60 ps | 21.8 ps (SS), 15.7 ps (FF) | 5 |
+| Port registers against the mean | 30 ps | 11.3 ps | 5 |
+| Enable and broadcast endpoints, setup | met, not pipelined | +38.9 ps (520), +164.7 ps (576) | 5 |
+| SLVT share | at most 35% of cells | 15.5% | 5 |
+| Static IR drop per rail | 3% | 0.83% (estimate, typical-only macro power) | 6 |
+| Utilization | 63% | 63.5% | 6 |
+| Latency, port to port | at most 28 cycles | 25 | 6 |
+| Samples per enabled cycle | at least 1.0 | 1.0 | 6 |
+| Samples per full-window estimate | at most 4,096 | 4,096 | 6 |
+| Hitless switchover, bit-exact, with gaps | 10 bench runs | 10 of 10, RTL and netlists | 6 |
+| Pin order and edges | written order | floorplan check passes | 5 |
+| Size | about 82,000 cells | 69,874 synthesized at LAGS 72, 74,967 placed | 6 |
+| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | 4, 6 |
+| Line and branch coverage | 90% | 99.6%, 99.7% | 6 |
 
-Figures come from the runs in `runs/` at the commits that their records name.
+The macros have a typical timing view only, so every path through a macro is
+an estimate with a 10% derate. The planned size of about 82,000 cells is not
+reached: LAGS 72 is the largest accepted value, and the count at it is
+69,874 after synthesis.
 
 ## What is closed and what is open
 
-Closed: specification, interface and review table (`doc/`), the reference
-model and its cases, the whole RTL at LAGS 72, the testbench (10 runs, all
-passing in the sign-off bench check), mutants and coverage, synthesis, the
-floorplan, power grid and placement at 694 ps with scan chains stitched.
+Closed: the specification, interface and review table (`doc/`), the
+reference model and its cases, the RTL at LAGS 72 (frozen, with the outline
+and pin order in the integration notes), the testbench (10 runs on RTL and
+on both netlists), coverage and mutants, synthesis, floorplan, power grid,
+placement, scan (16 chains), clock tree, routing, the ECO stage, GDS and the
+hand-off views (`make views`: LEF, netlist, SPEF, SDC, SS and FF Liberty), and
+the whole sign-off run with the checks of our own: four-state reset check,
+scan shift through every chain, equivalence of the routed netlist, clock skew
+over every sink, enable and broadcast slack, pin order and floorplan, SLVT
+share.
 
-Open: the clock tree and its skew, hold at FF, routing, GDS and hand-off
-views, equivalence of the final netlist, the whole sign-off run, the
-project's own scan-shift and four-state checks, and RTL freeze with the
-outline. `signoff/pending` lists the sign-off items that are known to fail.
+Open, and listed in the run records:
+
+* The macros have a typical-only timing view and no power figure of their
+  own beyond the 3 mW of the specification, so macro paths, power and IR drop
+  are estimates.
+* The planned size of about 82,000 cells is not reached: LAGS 72, the largest
+  accepted value, gives 69,874 cells after synthesis.
+* One mutant survives in the buffer's new-depth register; it cannot be seen
+  at the outputs because of the shadow lock (run 4).
+* No case puts the handover-done pulse in an enable gap; its fix rests on
+  reasoning and on the apply-done case that failed before it (run 3).
+* The ECO stage had no work on the final layout; its round ran only on an
+  earlier layout (run 5).
+* A release run (`signoff run --release`) has not been made.
 
 ## Using it
 
@@ -65,11 +95,14 @@ The test command, which CI runs, is:
     make ci
 
 It checks the lock and the configuration, runs the model's checks, the
-sign-off bench, coverage and mutant checks, synthesizes and places the block
-at full size, holds the placed design to the floorplan targets and the
-early sign-off checks, and fails on negative slack that `signoff/pending`
-does not list. Other targets: `make synth`, `make place`, `make bench`,
-`make early`, `make check-floorplan`.
+sign-off bench, coverage and mutant checks, builds the block at full size
+through detailed routing and the ECO stage, holds the placed design to the
+floorplan targets and the early sign-off checks, fails on negative slack or a
+router violation that `signoff/pending` does not list, proves the routed
+netlist equal to the RTL, and runs the own checks with their fault targets.
+`make signoff` builds everything from a clean checkout and runs the whole
+sign-off and the own checks. Other targets: `make synth`, `make place`,
+`make final`, `make views`, `make bench`, `make early`, `make checks`.
 
 | Folder | Content |
 |---|---|
