@@ -17,4 +17,5 @@ Run    Commit     Stage        WNS (ps)  TNS (ps)   Hold    Overflow DRC   Area 
 5      7ca70f2    final        +6.9      0          +8.2    0        0     11,435 (p) run05_layout.rst
 6      b20a016    sign-off     +10.7     0          +6.8    0        0     11,725     run06_signoff.rst
 7      62e4c27    CI           +6.9      0          +8.2    0        0     n/a        run07_ci.rst
+8      62e4c27    sign-off     +10.7     0          +6.8    0        0     11,725     run08_make_signoff.rst
 ===== ========== ============ ========= ========== ======= ======== ===== ========== =======================

@@ -16,10 +16,11 @@ It is one flat ASAP7 block, `mendon`, at 1.44 GHz (694 ps) at SS, 0.63 V,
 correlator between them, the beamformer south-west, control and the output
 stages along the south edge.*
 
-**Status: signed off at its targets.** The whole sign-off run of run 6 gives
-SIGNOFF PASS on the routed block (28 checks passed, 5 not applicable), and
-the project's own checks pass. The figures below come from that run, on the
-layout of run 5 (the flow of commit 7ca70f2 on the RTL of commit ddde400,
+**Status: signed off at its targets.** `make signoff` from a clean checkout
+(run 8, commit 62e4c27) and the whole sign-off run of run 6 both give
+SIGNOFF PASS on the routed block (29 checks passed in run 8, with the figure
+record), and the project's own checks pass. The figures below come from run
+6, which run 8 repeated exactly, on the layout of run 5 (the flow of commit 7ca70f2 on the RTL of commit ddde400,
 frozen since).
 
 ## Targets and results
@@ -80,7 +81,8 @@ Open, and listed in the run records:
   reasoning and on the apply-done case that failed before it (run 3).
 * The ECO stage had no work on the final layout; its round ran only on an
   earlier layout (run 5).
-* A release run (`signoff run --release`) has not been made.
+* A release run (`signoff run --release`) has not been made, and the
+  hand-off views are built by `make views`, not committed.
 
 ## Using it
 
