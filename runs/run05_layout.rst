@@ -58,3 +58,7 @@ Causes and fixes in the runs before:
 
 Not checked in this run: DRC, LVS, IR drop and power, which the whole
 sign-off run covers.
+
+The endpoint report now exits with an error when a group has no endpoint or
+misses setup. On this layout it passes at a bar of 0 ps and fails, as it
+should, at a bar of 1,000 ps (``MIN_SLACK=1000``).

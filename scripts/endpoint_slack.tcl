@@ -17,6 +17,7 @@ if {[info exists ::env(SPEF)]} {
 proc worst_setup {name pins} {
     if {[llength $pins] == 0} {
         puts [format "%-10s no endpoints found" $name]
+        set ::failed 1
         return
     }
     set worst ""
@@ -28,7 +29,12 @@ proc worst_setup {name pins} {
         }
     }
     puts [format "%-10s endpoints %5d  worst setup slack %7.1f ps  at %s" $name [llength $pins] $worst $pin]
+    if {$worst < $::min_slack} { set ::failed 1 }
 }
+
+# Both groups must meet setup; MIN_SLACK raises the bar to show the check failing.
+set min_slack [expr {[info exists ::env(MIN_SLACK)] ? $::env(MIN_SLACK) : 0}]
+set failed 0
 
 # ENABLE GROUP
 # The clones are the registers that sample the sample_en port directly.
@@ -59,3 +65,4 @@ foreach inst [get_cells -hierarchical *] {
     }
 }
 worst_setup broadcast $broadcast_pins
+if {$failed} { exit 1 }
