@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 164000                  # ceiling on the synthesized count; the planned size is about 82,000
+cells = 140000                  # ceiling on the synthesized count; the planned size is about 70,000 at LAGS 72
 
 [timing]
 
@@ -85,3 +85,10 @@ max = 4096
 [[goal]]
 figure = "bench_latency_cycles"
 max = 28
+
+# OUTLINE
+# Fixed at RTL freeze: die 265.518 x 143.640 um, core at 63% utilization.
+[[goal]]
+figure = "die_area_um2"
+min = 38100
+max = 38180
