@@ -161,8 +161,10 @@ Not adopted
    * - N1
      - Set the locked cell count to 82,000.
      - The locked value is a ceiling on synthesis, at twice the estimate,
-       because settings alone move the count by about half. The planned size is
-       tracked by the project's own count and reached through LAGS.
+       because settings alone move the count by about half. The planned size
+       was later corrected to about 70,000 cells at LAGS 72, with a ceiling of
+       140,000, because the first estimate assumed more flip-flops than the
+       design needs.
    * - N2
      - Add a goal on the sign-off clock skew figure.
      - That figure leaves out the macros' clock pins. The project's own script

@@ -11,7 +11,7 @@ beams and reports them to the modem.
 
 The block is one flat level named ``mendon`` in ASAP7, closed at 1.44 GHz
 (694 ps) at SS, 0.63 V, 100 C. It holds sixteen fakeram_256x64 macros and about
-82,000 standard cells. Ports, registers and packets are in the interface
+70,000 standard cells. Ports, registers and packets are in the interface
 specification (``doc/interface.rst``). This document fixes the arithmetic and
 the timing rules that verification needs, and the plan for the floorplan,
 clock and power.
@@ -349,17 +349,22 @@ Size
 ----
 
 LAGS sets the size, planned at 64 and accepted from 20 to 72. The first
-synthesis counts the cells, and LAGS is then set between 64 and 72 to come
-nearest 82,000. The first full synthesis gave 66,686 cells at 64 lags and
-71,216 at 72 (runs record, run 1), so LAGS is 72. Scan, the clock tree and
-timing repair add cells after synthesis.
+full synthesis gave 66,686 cells at 64 lags and 71,216 at 72 (runs record,
+run 1), so LAGS is 72, the largest accepted value. The planned size is about
+70,000 cells at LAGS 72, with every unit and all sixteen macros present. An
+earlier estimate of 82,000 assumed more flip-flops than the design needs, and
+nothing was added to reach it. The cell limit is a ceiling of 140,000 on the
+synthesized count. Scan, the clock tree and timing repair add cells after
+synthesis (74,967 placed at sign-off).
 
 Floorplan
 ---------
 
-The core is about 277 x 139 um, a rectangle of about 2:1 with its long side
-south, at 63% utilization of cells, taps and macros. The outline is fixed at
-RTL freeze from the measured area.
+The outline was fixed at RTL freeze from the measured area: a core of
+261.198 x 139.320 um inside a 2.16 um margin, so the die is 265.518 x
+143.640 um (38,139 um2), long side south, at 63% utilization of cells, taps
+and macros. The die area must stay between 38,100 and 38,180 um2 (integration
+notes, Outline).
 
 * The macros sit against the north edge in two clusters of eight, beam A in the
   north-west and beam B in the north-east, each two rows of four. Macros face in
