@@ -3,7 +3,8 @@ MENDON-HHC integration notes
 
 These notes are for the chip team that places ``mendon`` beside the RF front
 end and the modem. The block is flat, with one clock and no asynchronous
-input, so its Liberty views carry all of its timing.
+input, so its Liberty views carry all of its timing. The figures below are
+those of the signed-off layout (MENDON-HHC runs, runs 6 and 8).
 
 RTL freeze
 ----------
@@ -24,22 +25,23 @@ Core margin         2.16 um on every side
 Aspect              1.85 : 1, long side south
 Utilization         63% of the core (cells, taps and macros, no fill)
 Macros              16 fakeram_256x64, two clusters against the north edge
-Signal layers       M1 to M7
-Supply              VDD and VSS as M9 straps at a 10.8 um pitch
+Signal layers       M2 to M7, nothing above M7
+Supply pins         VDD and VSS, 24 M9 straps each at a 10.8 um pitch
 ================== ===================================================
 
 The outline was sized from the placed area of the LAGS 72 netlist at 63%
 utilization. The 516 rows are fixed by the macro grid (two macro rows of
 43.2 um and a multiple of 2.16 um), so the width was set to reach 63%.
 
-Pin order
----------
+Pins
+----
 
 All functional pins are on the south edge, on M5, at a pitch of 1.296 um,
 with ``clk`` at the middle of the edge (x = 132.780 um). The scan pins are on
-the west edge, on M4. Buses run from bit 0 upward. The order below is the one
-that the pin placement script reads (``flow/pin_order.txt``, one bit a line),
-and the floorplan check holds the placed design to it.
+the west edge, on M4, at a pitch of 1.2 um. Buses run from bit 0 upward. The
+order below is the one that the pin placement script reads
+(``flow/pin_order.txt``, one bit a line), and the floorplan check holds the
+placed design to it.
 
 South edge, west to east:
 
@@ -73,21 +75,103 @@ Order  Pins                      Bits
 West edge, south to north: ``scan_en``, ``scan_in[0]`` to ``[15]``, then
 ``scan_out[0]`` to ``[15]``.
 
-The front end abuts the western half of the south edge and the modem the
-eastern half, each in the order above.
+The front end abuts the western half of the south edge, from ``sub0_i[0]`` to
+``rst_n``, and the modem the eastern half, from ``out_i[0]`` to
+``pkt_out_ready``. ``clk`` lies between the two. Their x ranges are given in
+the first table below.
 
-Clock, reset and scan
----------------------
+Pin coordinates
+~~~~~~~~~~~~~~~
 
-* ``clk`` is 694 ps in functional mode and 5 ns in scan shift. The tree is
-  built inside the block; its insertion delay is about 242 ps at SS and
-  144 ps at FF, and the Liberty views include it.
-* ``rst_n`` is synchronous and needs at least 8 cycles (interface
-  specification, Reset).
-* In functional mode ``scan_en`` must be held low. The 16 chains run from
-  ``scan_in[k]`` to ``scan_out[k]``; some of them invert, because the kit's
-  scan flop has only an inverted output. The chain lengths and polarities are
-  derived from the netlist by ``scripts/scan_chains.py``.
+The tables are generated from the routed DEF by ``scripts/pin_table.py``
+(``make pin-table``). Every signal pin is a 0.024 um wide shape that reaches
+0.6 um into the die from its edge.
+
+.. include:: pin_table.rst
+
+Supply
+------
+
+VDD and VSS enter through the block's M9 straps, which are its only supply
+pins. Each net has 24 straps, 1.6 um wide at a 10.8 um pitch, running north
+to south over the core from y = 2.151 um to 141.489 um. The 5.4 um offset of
+the power grid script is counted from the core origin at (2.16, 2.16) um, so
+the first VSS strap is centred at x = 7.56 um. Every VDD strap lies 5.4 um east of a VSS
+strap, which leaves 3.8 um between neighbouring straps. Under them the block
+has a horizontal M8 mesh of the same width and pitch, offset 2.75 um from the
+core origin, which is not a pin. The chip must feed every M9 strap of both
+nets, because the IR drop below was computed with each of them fed.
+
+Signals are routed on M2 to M7 only. The routed DEF has no signal wire on M8
+or M9, and the sign-off routing check found no net above M7.
+
+====== ============================================= ==========================
+Layer   Used by the block                             Free for the chip
+====== ============================================= ==========================
+Pad     nothing                                       all of it
+M9      the supply pins, 48 vertical straps 1.6 um    the 3.8 um gaps between
+        wide, VSS at x = 7.56 + 10.8k um and VDD at   the straps
+        x = 12.96 + 10.8k um (k = 0 to 23)
+M8      26 horizontal supply straps 1.6 um wide,      the 3.8 um gaps between
+        VSS at y = 4.91 + 10.8k um and VDD at         the straps
+        y = 10.31 + 10.8k um (k = 0 to 12)
+M1-M7   cells, rails, M5 to M7 straps and all signal  nothing
+        routing
+====== ============================================= ==========================
+
+The abstract LEF covers exactly these M8 and M9 straps with obstructions, so
+the chip's router sees the gaps. Routing in them must keep the kit's spacing
+to 1.6 um wide metal.
+
+At SS (0.63 V) the block draws 149.4 mW in the sign-off workload, about
+237 mA. The static IR drop is 0.83% (5.3 mV) on VDD and 0.67% (4.2 mV) on
+VSS, against the 3% per rail that the specification allows the block.
+
+Clock
+-----
+
+``clk`` runs at 694 ps in functional mode and at 5 ns in scan shift. The tree
+is built inside the block. Its insertion delay, the mean clock arrival at the
+registers counted from the ``clk`` pin, comes from the sign-off run of run 6
+(MENDON-HHC runs), which was made on the same layout that run 8 rebuilt from a
+clean checkout.
+
+====== =================
+Corner  Insertion delay
+====== =================
+SS      242.2 ps
+FF      144.4 ps
+====== =================
+
+The Liberty views include the insertion delay, because they are written with
+propagated clocks from the routed SPEF.
+
+Reset
+-----
+
+``rst_n`` is synchronous and active low. It is sampled at every rising edge of
+``clk``, so the clock must run while the reset is asserted, and it must stay
+low for at least 8 cycles (Interface specification, section Reset). The
+outputs during and after the reset are described in the same section.
+
+Scan
+----
+
+Every flip-flop of the block (13,799) is on one of 16 scan chains, and the
+macros are on none. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. In
+functional mode ``scan_en`` must be held low, as it is in the sign-off of the
+``func`` mode. In shift ``scan_en`` is high and ``clk`` runs at 5 ns, and the
+``shift`` SDC gives every data port a budget of 1 ns (a fifth of the period)
+from the mean clock arrival. The clock gates take ``scan_en`` on their test enable,
+so every gated register shifts.
+
+A chain with an odd number of flops gives its bits out inverted, because the
+kit's scan flop has only an inverted output. The table below is generated
+from the routed netlist by ``scripts/scan_chains.py`` (``make scan-table``).
+The scan shift check traces the chains with the same script and shifts a
+pattern through all of them in simulation.
+
+.. include:: scan_chains.rst
 
 Budgets and loads
 -----------------
@@ -102,5 +186,28 @@ Views
 ``make views`` writes, under ``build/flow/views``: the abstract LEF, the final
 netlist, the SPEF, the ``func`` and ``shift`` SDC, and Liberty at SS and at FF,
 each written in a session with one corner loaded and from an SDC without
-``set_driving_cell``. ``make gds`` writes the merged GDS. The macros are left
-as empty cells in the GDS, as the platform provides no layout for them.
+``set_driving_cell``. Both Liberty views are of the ``func`` mode, and the
+``shift`` mode has its SDC only. ``make gds`` writes the merged GDS. The
+macros are left as empty cells in the GDS, as the platform provides no layout
+for them.
+
+Caveats
+-------
+
+* fakeram_256x64 has a typical-only timing view, so every path through a
+  macro is an estimate, with a 10% derate in the SDC.
+* The macro has no power model of its own beyond the 3 mW of the
+  specification (section Power) and what its Liberty states. The power
+  (105.0 mW of the 149.4 mW is in the macros) and the IR drop are therefore
+  estimates. The power also leaves out glitches, as its activity comes from a
+  simulation without cell delays, and the IR drop is static.
+* One set of RC rules serves both corners, so the SPEF and the wire
+  capacitance are the same at SS and at FF.
+* DRC ran on 81 of the die's 405 windows. The kit has no LVS deck, so LVS
+  traced the GDS metal to the cells' pins and extracted no device. The kit has
+  no antenna rules, and antenna was not checked.
+* The equivalence of the routed netlist with the RTL was proven with
+  ``scan_en`` at 0 for 40,585 of 42,655 compare points. The other 2,070 rest
+  on random simulation. The scan path is covered by the shift simulation only.
+* No release run of the sign-off has been made, and the views are built by
+  ``make views`` rather than committed.
