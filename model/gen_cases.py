@@ -15,14 +15,15 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from mendon_model import (D_MAX, FILL, LAGS, OP_APPLY, OP_HANDOVER, OP_READ, OP_WRITE,  # noqa: E402
                           REG_ACC_LOG, REG_COMB_SHIFT, REG_DEPTH_A, REG_DEPTH_B, REG_INTERP,
-                          REG_NCO_FREQ, REG_NCO_PHASE, REG_SHIFT, REG_WA, REG_WB, RESET_VALUES,
-                          Mendon, beamform, case_text)
+                          REG_NCO_FREQ, REG_NCO_PHASE, REG_SHIFT, REG_STATUS, REG_WA, REG_WB,
+                          RESET_VALUES, Mendon, beamform, case_text)
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, "tests", "cases")
 
 APPLY_LEAD = 1100                # slots between a command and its slot
 APPLY_SPACING = 1160             # slots between back-to-back APPLYs
+COMBINER_LEAD = 20               # slots presented after slot s when the combiner takes s
 
 
 def clamp10(value):
@@ -68,6 +69,7 @@ class Case:
         self.first_high = None
         self.registers = dict(RESET_VALUES)
         self.last_apply = None
+        self.done_gaps = []
 
     @property
     def cycle(self):
@@ -139,6 +141,12 @@ class Case:
     def handover(self, slot, to_b, period):
         self.send([(OP_HANDOVER << 24) | 2, slot, (int(to_b) << 31) | period])
 
+    def done_in_gap(self, last, length, source=None):
+        """Hold the enable low over the done pulse of the fade whose last step is at slot last."""
+        self.until(last + COMBINER_LEAD + 1, source)
+        self.idle(length)
+        self.done_gaps.append(last)
+
     def configure(self, weights_a=None, weights_b=None, shift_a=None, shift_b=None, depth_a=None,
                   depth_b=None, interp=None, freq=None, phase=None, comb_shift=None, acc_log=None):
         values = dict(self.registers)
@@ -162,11 +170,25 @@ class Case:
             self.write(first, [values[a] for a in range(first, last + 1)])
 
     # OUTPUT
+    def fade_ends(self, epoch):
+        ends = []
+        weight = 0
+        for start, target, period in sorted(epoch.handovers):
+            if target != weight:
+                ends.append(start + (abs(target - weight) - 1) * (period + 1))
+            weight = target
+        return ends
+
     def finish(self, lags=LAGS):
         epochs = Mendon(lags).run(self.stim, self.packets, self.ready)
         outputs, responses, reports = case_text(epochs)
         folder = os.path.join(CASES, self.name)
         os.makedirs(folder, exist_ok=True)
+
+        # done gaps are checked in the first epoch only
+        for last in self.done_gaps:
+            if last not in self.fade_ends(epochs[0]):
+                raise ValueError("no fade of the first epoch ends at slot %d" % last)
 
         def dump(name, lines):
             with open(os.path.join(folder, name), "w") as handle:
@@ -185,6 +207,10 @@ class Case:
         dump("rsp.txt", responses)
         dump("rep.txt", reports)
         dump("ready.txt", ("%d %d" % item for item in self.ready))
+        if self.done_gaps:
+            dump("done.txt", ("%d" % slot for slot in self.done_gaps))
+        elif os.path.exists(os.path.join(folder, "done.txt")):
+            os.remove(os.path.join(folder, "done.txt"))
 
         samples = sum(len(e.outputs) for e in epochs)
         delivered = [r for e in epochs for r in e.reports if r.get('delivery') in ('certain', 'maybe')]
@@ -276,7 +302,7 @@ def handover():
         noise = [complex(gen.gauss(0, 6), gen.gauss(0, 6)) for _ in range(4)]
         return quantize(x + noise[0]) + quantize(1j * x + noise[1]) + quantize(y + noise[2]) + quantize(
             -y + noise[3])
-    source = cached(source, 12400)
+    source = cached(source, 12900)
 
     case.reset(8)
     case.run(12, source, gap=0.1)
@@ -296,7 +322,21 @@ def handover():
     case.apply(aligned)
     case.until(8700, source, gap=0.1)
     case.handover(9984, True, 7)
-    case.until(12100, source, gap=0.1)
+    case.until(10500, source, gap=0.1)
+    case.read(REG_STATUS, 1)
+
+    # both done pulses in an enable gap, each followed by STATUS and COUNTS
+    case.until(10990, source, gap=0.1)
+    case.done_in_gap(9984 + 127 * 8, 1, source)
+    case.until(11200, source, gap=0.1)
+    case.read(REG_STATUS, 2)
+    case.until(11300, source, gap=0.1)
+    case.handover(12416, False, 0)
+    case.until(12500, source, gap=0.1)
+    case.done_in_gap(12416 + 127, 3, source)
+    case.until(12700, source, gap=0.1)
+    case.read(REG_STATUS, 2)
+    case.until(12800, source, gap=0.1)
     return case.finish()
 
 
@@ -551,6 +591,7 @@ def packets():
         [(OP_APPLY << 24 | 1, 1)],
         [(OP_APPLY << 24 | 1, 0), (4096, 0), (0, 1)],
         [(OP_HANDOVER << 24 | 2, 0), (4096, 1)],
+        [(OP_HANDOVER << 24 | 2, 0), (3000, 0), (1 << 31, 0), (0x5A5A, 1)],
     ]
     for words in malformed:
         case.send_raw(words)

@@ -8,6 +8,7 @@ module mendon_tb;
   localparam int MAX_ERRORS    = 10;
   localparam int EPOCH_SLACK   = 32;   // samples an epoch may leave in the pipeline
   localparam int VALID_WINDOW  = 6;    // largest distance from an enabled input cycle to its out_valid
+  localparam int COMBINER_LEAD = 20;   // slots presented after slot s when the combiner takes s
   localparam int RSP           = 0;
   localparam int REP           = 1;
 
@@ -89,6 +90,7 @@ module mendon_tb;
   logic        stream_last[2][$];
   int          stream_epoch_end[2][$];
   int          ready_from[$], ready_pct[$];
+  int          done_slot[$];
   int          stim_epochs = 1;
 
   // RUN STATE
@@ -106,6 +108,8 @@ module mendon_tb;
   int          slot_cycle[$];            // presentation cycle of each slot of the epoch
   int          disabled_upto[$];         // lines with the enable or rst_n low, up to and with c
   logic [VALID_WINDOW:1] valid_offsets = '1;  // distances from the enabled cycle that every out_valid has kept
+  bit          done_checked[$];
+  int          done_in_gap = 0;
 
   int          sample_next = 0;
   int          sample_epoch_start = 0;
@@ -374,6 +378,24 @@ module mendon_tb;
     end
   endtask
 
+  task automatic load_done();
+    int fd, count;
+    string line;
+    string tokens[$];
+
+    fd = $fopen(case_path("done.txt"), "r");
+    if (fd == 0) return;
+    while ($fgets(line, fd) > 0) begin
+      split_line(line, tokens);
+      count = tokens.size();
+      if (count == 0) continue;
+      if (count != 1) setup_error($sformatf("done.txt line %0d has %0d fields", done_slot.size(), count));
+      done_slot.push_back(tokens[0].atoi());
+      done_checked.push_back(0);
+    end
+    $fclose(fd);
+  endtask
+
   // PSEUDO-RANDOM READY
   // A private generator keeps the ready pattern fixed when the simulator reseeds $urandom.
   function automatic int unsigned next_random();
@@ -430,6 +452,21 @@ module mendon_tb;
     have_report_slot = 0;
     slot_cycle.delete();
     valid_offsets = '1;
+  endtask
+
+  // HANDOVER DONE IN A GAP
+  // The combiner takes slot s at the edge at which the beamformer takes slot s + 20, and its
+  // done pulse stands in the cycle after that edge. So the line after slot s + 20 must have the
+  // enable low, or the case has drifted and no longer puts the pulse in a gap.
+  task automatic check_done_gaps(logic enable);
+    int lead;
+    foreach (done_slot[k]) begin
+      lead = done_slot[k] + COMBINER_LEAD;
+      if (epoch > 0 || done_checked[k] || lead >= slot_cycle.size() || slot_cycle[lead] != cycle - 1) continue;
+      done_checked[k] = 1;
+      if (enable) report_error("handover-done pulse outside an enable gap", done_slot[k], "enable low", "high");
+      else done_in_gap++;
+    end
   endtask
 
   // OUTPUT SAMPLES
@@ -597,6 +634,7 @@ module mendon_tb;
     load_stream(RSP, "rsp.txt");
     load_stream(REP, "rep.txt");
     load_ready();
+    load_done();
 
     total_cycles = stim.size() + TAIL_CYCLES;
 
@@ -624,6 +662,7 @@ module mendon_tb;
       // Slot 0 is the first sample presented at or after c0 + 2.
       if (line.enable && line.rst_n && released && cycle >= release_edge + 2) slot_cycle.push_back(cycle);
       disabled_upto.push_back((cycle > 0 ? disabled_upto[cycle - 1] : 0) + int'(!(line.enable && line.rst_n)));
+      check_done_gaps(line.enable);
 
       if (!apply_abandons() && offer_next < offers.size() && int'(offers[offer_next].cycle) <= cycle) begin
         pkt_in_valid = 1'b1;
@@ -670,6 +709,9 @@ module mendon_tb;
     end
 
     close_epoch(1);
+    foreach (done_slot[k])
+      if (!done_checked[k])
+        report_error("fade end never reached the combiner", done_slot[k], "a done pulse", "none");
     finish_run(0);
   end
 
@@ -680,6 +722,9 @@ module mendon_tb;
     $display("BENCH %s: %0d cycles, %0d output samples, %0d reports, %0d read responses, %0d words taken",
              test_name, total_cycles, samples_seen, stream_packets[REP], stream_packets[RSP], words_in);
     $display("BENCH %s: %0d words taken during reset", test_name, words_in_reset);
+    if (done_slot.size() > 0)
+      $display("BENCH %s: %0d of %0d handover-done pulses in an enable gap", test_name, done_in_gap,
+               done_slot.size());
     if (latency_slots > 0)
       $display("BENCH %s: latency %0d to %0d cycles over %0d slots", test_name,
                latency_min, latency_max, latency_slots);
