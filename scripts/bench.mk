@@ -1,0 +1,18 @@
+# HANDOVER DONE IN A GAP
+# The handover run must fail when control drops a done pulse that falls in an
+# enable gap: STATUS keeps handover busy and the fade back to A is refused.
+BENCH_FAULT = $(BUILD)/checks/bench_fault
+BENCH_FILES = tb/mendon_tb.sv tb/fakeram_256x64.sv tb/icg_model.sv
+
+.PHONY: handover-gap-fault
+
+# The simulator ends a failing bench with exit 0, so the verdict is read from the log.
+handover-gap-fault:
+	rm -rf $(BENCH_FAULT)
+	python3 tests/faults/break_handover_done.py rtl $(BENCH_FAULT)/rtl
+	printf '%s\n' $(BENCH_FILES) $(addprefix $(BENCH_FAULT)/,$(RTL_FILES)) > $(BENCH_FAULT)/files.f
+	timeout 300 $(CHECK_PIN) $(call sim_command,$(BENCH_FAULT)/files.f,mendon_tb,1,1,+test=handover) \
+	    > $(BENCH_FAULT)/handover.log 2>&1 || true
+	grep -m 3 "^BENCH ERROR handover .*read response" $(BENCH_FAULT)/handover.log
+	grep "^BENCH FAIL handover" $(BENCH_FAULT)/handover.log
+	! grep -q "^BENCH PASS" $(BENCH_FAULT)/handover.log
