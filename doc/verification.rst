@@ -44,6 +44,11 @@ All numbers are hexadecimal without a prefix, separated by single spaces.
   Lines ``cycle pct`` in decimal: from that cycle on, ``pkt_out_ready`` is high
   in ``pct`` percent of the cycles.
 
+``done.txt``
+  Optional. One slot a line, in decimal: a fade of the first epoch takes its
+  last step at that slot, and its handover-done pulse must fall in an enable
+  gap (see the testbench's own checks).
+
 The testbench runs until ``stim.hex`` ends, then 400 more cycles with the
 enable low, and fails if an expected sample, report or response is missing or
 an unexpected one comes. The end of the run closes the last epoch like a reset:
@@ -63,7 +68,10 @@ workload     sustained traffic with random gaps, both beams, an APPLY and a
              ``samples_per_estimate`` and ``latency_cycles``; gives the activity
              for power
 handover     a common frame on both beams at a known offset, Doppler and phase,
-             with enable gaps, through a whole crossfade from A to B (R2, R4)
+             with enable gaps, through a whole crossfade from A to B and a
+             fast one back to A (R2, R4); both handover-done pulses fall in an
+             enable gap, of one and of three cycles, and STATUS and COUNTS are
+             read during the first fade and after each
 gaps         a one-cycle gap after each of the four phases on both beams, and
              the enable toggling every cycle (R1)
 lags         the known offset swept over -32 to +31 with short accumulations;
@@ -76,7 +84,8 @@ reset        reset in mid-packet with valid held high, at the minimum length,
              (R6, second review case 2)
 dsweep       D over 32 consecutive values, 0 and the largest (R7)
 packets      register writes and reads, backpressure, report FIFO overflow,
-             malformed packets, refused writes and commands (second review
+             malformed packets (among them a HANDOVER whose parameter word
+             lacks ``pkt_in_last``), refused writes and commands (second review
              cases 3 and 4)
 limits       full-scale inputs that saturate every stage, late and repeated
              handover commands
@@ -93,3 +102,92 @@ Checks of the testbench's own
 * ``pkt_out_valid``, once high, holds with the same word until it is taken.
 * Latency is the cycle of an output sample less the cycle in which the same slot
   was presented, over every output sample with the enable high throughout.
+* For every slot s in ``done.txt``, the line after the one that presents slot
+  s + 20 has the enable low. The combiner takes slot s at the edge at which the
+  beamformer takes slot s + 20 (the beamformer, buffer, interpolator and
+  rotator stages of the latency table), and the done pulse stands in the cycle
+  after that edge. A slot that is never presented fails the run as well.
+
+Handover-done pulse in a gap
+----------------------------
+
+Control takes the combiner's apply-done and handover-done pulses in any cycle,
+not only in enabled ones (runs record, run 3). The handover run holds the
+pulse in a gap for both fades, and the reads after each fade must show
+handover busy low and the weight at its target. We planted the old condition
+(``en && ho_done``) in a copy of control, and the run then fails at the first
+read after the fade, because busy stays set, and again at the fade back to A,
+which is refused:
+
+::
+
+    BENCH ERROR handover cycle 13746 slot 11204: read response word 1, expected 00008004 mask ffffffff last 0, got 00008006 last 0
+    BENCH ERROR handover cycle 15266 slot 12419: output sample, expected 3b8 2f3, got 3b8 2f4
+    BENCH FAIL handover: stopped after 10 errors at cycle 15282
+
+The other nine runs pass with that fault. ``make handover-gap-fault`` repeats
+the failing run. With the gap moved one line earlier, so that the pulse falls
+in an enabled cycle, the run stops with ``handover-done pulse outside an
+enable gap``.
+
+Surviving mutant
+----------------
+
+Sign-off's mutant check leaves one survivor in the control draw: the load
+condition of buffer B's ``depth_low_new`` (``rtl/align_buffer.sv`` line 67)
+stuck at 1. The register then takes bits 1:0 of the DEPTH_B shadow at every
+enabled edge, not only with the apply bit.
+
+The register is read at two points only, 5 and 7 enabled cycles after the
+apply bit stands at the buffer's input (``change_step5`` and
+``window_switch``). Both reads come from the apply bit in the buffer's tag
+delay line. Between the load and the reads the shadow can change in two ways:
+
+* A WRITE, which is refused from the acceptance of the APPLY until the
+  apply-done pulse, and that pulse needs the same apply bit to pass the
+  combiner, at least 18 enabled cycles after it entered the buffer. Only one
+  apply bit can be in flight, because a second APPLY is refused while the
+  first is busy.
+* A reset, which clears the shadow and the buffer's tag delay line at the same
+  edge, because every reset leaf is one register after the same root. The
+  reads that were due never happen.
+
+So the value read is always the value loaded with the apply bit. The sign-off
+proof starts from zeros and does not carry the lock as an invariant, which is
+why it ends undecided rather than equivalent.
+
+We planted the mutant in a copy of the RTL, kept a second register with the
+original condition beside it, and compared the two at every read. Each
+sequence also ran on the unchanged RTL, and every port was compared cycle by
+cycle. Every case opens with a handover to B, so that beam B reaches the
+output.
+
+=============== ============================================================ ======
+Sequence        Content                                                      Reads
+=============== ============================================================ ======
+refused         16 APPLYs after the fill, each with five DEPTH_B writes      34
+                refused while the apply bit walks through buffer B, half of
+                them with the enable toggling
+resets_min      reset of 8 cycles at every offset from 8 slots before the    118
+                APPLY slot to 29 after it, some with a refused WRITE cut by
+                the reset, then a WRITE and an APPLY at once after it
+resets_short    the same with 1-cycle resets, below the specified minimum    119
+release         12 DEPTH_B writes from inside the lock to after its release, 34
+                then an APPLY, with and without gaps
+adjacent        WRITE and APPLY queued back to back in both orders, and      26
+                writes of DEPTH_A and DEPTH_B together
+write_handover  DEPTH_B written with no APPLY, then HANDOVERs, then an APPLY 4
+gaps_lock       gaps of 3 to 17 cycles between single enabled cycles while   14
+                the apply bit is in buffer B, with refused writes in the
+                gaps
+fuzz1 to fuzz6  40,000 cycles each of random writes, APPLYs, HANDOVERs,      581
+                resets of 1 to 9 cycles and gap patterns
+=============== ============================================================ ======
+
+No read differed and no port differed in any of them. The sequences did reach
+the window between the buffer's input and the window switch: in refused, 25
+refused DEPTH_B words and 56 gap cycles fell in it, and in resets_min, 7
+resets. To show that the comparison can see the register, we also removed the
+lock in a copy of control. The refused and gaps_lock sequences then gave 28 of
+34 and 7 of 14 differing reads, and the ports differed. The mutant stays listed
+as a survivor, and the bar of 14 of 20 allows for it.
