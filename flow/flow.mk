@@ -65,13 +65,14 @@ $(eval $(call stamp_rule,final,flow/eco.tcl $(CORNER_INPUTS) $(RCX_RULES) $(FLOW
 $(eval $(call stamp_rule,final_report,scripts/clock_skew.tcl $(CORNER_INPUTS) $(RCX_RULES) $(FLOW_OUT)/final/final.odb))
 $(eval $(call stamp_rule,final_endpoints,scripts/endpoint_slack.tcl $(TIMING_INPUTS) $(FLOW_OUT)/final/final.odb))
 $(eval $(call stamp_rule,gds,scripts/def2gds.py $(TECH_FILE) $(GDS_FILES) $(FLOW_OUT)/final/final.def))
-$(eval $(call stamp_rule,views,flow/views.tcl $(SDC_SHIFT) $(CORNER_INPUTS) $(RCX_RULES) $(FLOW_OUT)/final/final.odb))
-$(eval $(call stamp_rule,views_ss,flow/views_corner.tcl $(CORNER_INPUTS) $(FLOW_OUT)/final/final.odb \
+$(eval $(call stamp_rule,views,flow/views.tcl flow/views_label.tcl $(SDC_SHIFT) $(CORNER_INPUTS) $(RCX_RULES) \
+                               $(FLOW_OUT)/final/final.odb))
+$(eval $(call stamp_rule,views_ss,flow/views_corner.tcl flow/views_label.tcl $(CORNER_INPUTS) $(FLOW_OUT)/final/final.odb \
                                   $(FLOW_OUT)/views/mendon.spef))
-$(eval $(call stamp_rule,views_ff,flow/views_corner.tcl $(CORNER_INPUTS) $(FLOW_OUT)/final/final.odb \
+$(eval $(call stamp_rule,views_ff,flow/views_corner.tcl flow/views_label.tcl $(CORNER_INPUTS) $(FLOW_OUT)/final/final.odb \
                                   $(FLOW_OUT)/views/mendon.spef))
-$(eval $(call stamp_rule,views_shift,flow/views_corner.tcl $(SDC_SHIFT) $(TIMING_INPUTS) $(FLOW_OUT)/final/final.odb \
-                                     $(FLOW_OUT)/views/mendon.spef))
+$(eval $(call stamp_rule,views_shift,flow/views_corner.tcl flow/views_label.tcl $(SDC_SHIFT) $(TIMING_INPUTS) \
+                                     $(FLOW_OUT)/final/final.odb $(FLOW_OUT)/views/mendon.spef))
 
 # STAGES
 # Each stage reads the database of the one before from INPUT_DIR and writes its
@@ -170,12 +171,13 @@ $(FLOW_OUT)/final/final.gds: $(FLOW_STAMPS)/gds
 # The abstract, parasitics, netlist and SDC come from one session. Each Liberty
 # view is written in a session of its own with only its corner loaded, from an
 # SDC without set_driving_cell, since the driver would be counted into every
-# arc of the model.
+# arc of the model. The merged GDS is the final stage's, and the pin order goes
+# with the views as a copy of flow/pin_order.txt.
 VIEWS = $(FLOW_OUT)/views
 VIEW_FILES = $(VIEWS)/mendon.lef $(VIEWS)/mendon.spef $(VIEWS)/mendon.v $(VIEWS)/mendon_func.sdc \
-             $(VIEWS)/mendon_shift.sdc $(VIEWS)/mendon_ss.lib $(VIEWS)/mendon_ff.lib
+             $(VIEWS)/mendon_shift.sdc $(VIEWS)/mendon_ss.lib $(VIEWS)/mendon_ff.lib $(VIEWS)/pin_order.txt
 
-views: $(VIEW_FILES)
+views: $(FLOW_OUT)/final/final.gds $(VIEW_FILES)
 
 $(VIEWS)/mendon.spef: $(FLOW_STAMPS)/views
 	$(call run_stage,views,final,,views,flow/views.tcl)
@@ -195,6 +197,12 @@ $(VIEWS)/mendon_ff.lib: $(FLOW_STAMPS)/views_ff $(VIEWS)/func_model.sdc
 
 $(VIEWS)/mendon_shift.sdc: $(FLOW_STAMPS)/views_shift
 	$(call view_session,views_shift,$(LIB_FILES),$(SDC_SHIFT),,$@)
+
+$(VIEWS)/pin_order.txt: flow/pin_order.txt
+	mkdir -p $(VIEWS)
+	cp $< $@
+
+include flow/views.mk
 
 # PICTURES
 $(FLOW_OUT)/%.png: $(FLOW_OUT)/%.def scripts/picture.tcl
