@@ -25,3 +25,15 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched into chains after the floorplan; the RTL ties scan_out low"
+
+[[rebuilt]]
+committed = "views/mendon.lef"
+built = "build/flow/views/mendon.lef"
+
+[[rebuilt]]
+committed = "views/mendon_ss.lib"
+built = "build/flow/views/mendon_ss.lib"
+
+[[rebuilt]]
+committed = "views/mendon_ff.lib"
+built = "build/flow/views/mendon_ff.lib"
