@@ -11,9 +11,26 @@ PLACED_NETLIST = $(BUILD)/flow/place/place.v
 FINAL_NETLIST  = $(BUILD)/flow/final/final.v
 CHECK_NETLIST  = $(firstword $(wildcard $(FINAL_NETLIST)) $(PLACED_NETLIST))
 
-.PHONY: checks xcheck xcheck-fault slvt-share slvt-share-fault scan-shift scan-shift-fault equiv equiv-fault
+.PHONY: checks xcheck xcheck-fault slvt-share slvt-share-fault scan-shift scan-shift-fault equiv equiv-fault \
+        sine-table sine-table-fault
 
-checks: xcheck slvt-share scan-shift equiv
+checks: xcheck slvt-share scan-shift equiv sine-table
+
+# SINE TABLE
+SINE_FAULT = $(CHECKS)/sine_fault
+
+sine-table:
+	$(CHECK_PYTHON) scripts/sine_table.py --check rtl/rotator.sv
+
+# Entry 517 of a copy is set to 0, which no entry of the table holds, and the
+# check must name exactly that entry.
+sine-table-fault:
+	mkdir -p $(SINE_FAULT)
+	sed "s/^\( *10'd517: return 11'd\)[0-9]*;/\10;/" rtl/rotator.sv > $(SINE_FAULT)/rotator.sv
+	test "$$(diff rtl/rotator.sv $(SINE_FAULT)/rotator.sv | grep -c '^>')" = 1
+	! $(CHECK_PYTHON) scripts/sine_table.py --check $(SINE_FAULT)/rotator.sv 2> $(SINE_FAULT)/check.txt
+	cat $(SINE_FAULT)/check.txt
+	grep -q "^sine FAIL: entry 517 is 0 " $(SINE_FAULT)/check.txt
 
 # FOUR-STATE RESET CHECK
 XCHECK_SEED  ?= 1
