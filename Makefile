@@ -32,7 +32,7 @@ SYNTH_EFFORT ?= high
 UNITS ?=
 SYNTH_SETTINGS = lags=$(LAGS) vt=$(SYNTH_VT) effort=$(SYNTH_EFFORT) units=$(UNITS) threads=$(THREADS) $(TOOL_VERSIONS)
 
-.PHONY: all synth synth-units floorplan place early early-synth bench check model gate gate-fault clock-skew-fault ci signoff clean FORCE
+.PHONY: all synth synth-units floorplan place early early-synth bench views-rebuilt check model gate gate-fault clock-skew-fault ci signoff clean FORCE
 all: synth
 
 synth: $(NETLIST)
@@ -60,19 +60,26 @@ PLACED_DEF ?= $(BUILD)/flow/place/mendon.def
 
 # OWN CHECKS
 include scripts/checks.mk
+include scripts/bench.mk
+include scripts/docs.mk
 
 # SIGN-OFF
 SIGNOFF := signoff
 SIGNOFF_CONFIG := signoff/mendon.toml
+SIGNOFF_JOBS ?= $(THREADS)
 
 early: place
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(PLACED_DEF) --out $(BUILD)/signoff_early
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(PLACED_DEF) --out $(BUILD)/signoff_early
 
 early-synth: synth
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(NETLIST) --out $(BUILD)/signoff_early_synth
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(NETLIST) --out $(BUILD)/signoff_early_synth
 
 bench:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_bench
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_bench
+
+# The committed views against the ones just built.
+views-rebuilt: views
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only rebuilt --out $(BUILD)/signoff_rebuilt
 
 # FLOW GATE
 # Negative slack or router violations fail CI unless signoff/pending lists them.
@@ -97,13 +104,18 @@ check:
 model:
 	python3 -m pytest -q model
 
-ci: check model bench synth place check-floorplan check-floorplan-fault early final gate gate-fault \
-    equiv xcheck xcheck-fault scan-shift scan-shift-fault slvt-share slvt-share-fault clock-skew-fault
+# CI runs these side by side as far as they allow (scripts/ci.mk).
+CI_TARGETS = check model bench synth place check-floorplan check-floorplan-fault early final gate gate-fault \
+             equiv xcheck xcheck-fault scan-shift scan-shift-fault slvt-share slvt-share-fault clock-skew-fault \
+             sine-table sine-table-fault handover-gap-fault views views-rebuilt views-check-fault manifest-fault \
+             pin-table-fault
+include scripts/ci.mk
 
 # Everything from a clean checkout to the whole sign-off run and the checks of
 # our own that it does not make.
 signoff: final views check-floorplan xcheck scan-shift slvt-share equiv
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS)
+	$(MAKE) --no-print-directory views-check manifest RUN="make signoff"
 
 clean:
 	rm -rf $(STAMPS) $(SYNTH_DIR) $(BUILD)/flow $(BUILD)/signoff_early $(BUILD)/signoff_early_synth $(BUILD)/signoff_bench
