@@ -7,15 +7,16 @@ ideal clocks, and hold is the worst of SS and FF after it. Area is the
 standard-cell area without macros, taps and fill; (p) marks the placed area
 where the final one was not reported.
 
-===== ========== ============ ========= ========== ======= ======== ===== ========== =======================
-Run    Commit     Stage        WNS (ps)  TNS (ps)   Hold    Overflow DRC   Area (um2) Record
-===== ========== ============ ========= ========== ======= ======== ===== ========== =======================
-1      bb29432    synthesis    +1 (est.) 0 (est.)   n/a     n/a      n/a   9,647      run01_synthesis.rst
-2      03eb294    placement    +1.5      0          n/a     n/a      n/a   9,830      run02_placement.rst
-3      bb29432    bench        n/a       n/a        n/a     n/a      n/a   n/a        run03_bench.rst
-4      dfb9c5b    mutants      n/a       n/a        n/a     n/a      n/a   n/a        run04_mutants_coverage.rst
-5      7ca70f2    final        +6.9      0          +8.2    0        0     11,435 (p) run05_layout.rst
-6      b20a016    sign-off     +10.7     0          +6.8    0        0     11,725     run06_signoff.rst
-7      62e4c27    CI           +6.9      0          +8.2    0        0     n/a        run07_ci.rst
-8      62e4c27    sign-off     +10.7     0          +6.8    0        0     11,725     run08_make_signoff.rst
-===== ========== ============ ========= ========== ======= ======== ===== ========== =======================
+=== ======= ========= ========= ======== ==== ======== === ========== ==========================
+Run Commit  Stage     WNS (ps)  TNS (ps) Hold Overflow DRC Area (um2) Record
+=== ======= ========= ========= ======== ==== ======== === ========== ==========================
+1   bb29432 synthesis +1 (est.) 0 (est.) n/a  n/a      n/a 9,647      run01_synthesis.rst
+2   03eb294 placement +1.5      0        n/a  n/a      n/a 9,830      run02_placement.rst
+3   bb29432 bench     n/a       n/a      n/a  n/a      n/a n/a        run03_bench.rst
+4   dfb9c5b mutants   n/a       n/a      n/a  n/a      n/a n/a        run04_mutants_coverage.rst
+5   7ca70f2 final     +6.9      0        +8.2 0        0   11,435 (p) run05_layout.rst
+6   b20a016 sign-off  +10.7     0        +6.8 0        0   11,725     run06_signoff.rst
+7   62e4c27 CI        +6.9      0        +8.2 0        0   n/a        run07_ci.rst
+8   62e4c27 sign-off  +10.7     0        +6.8 0        0   11,725     run08_make_signoff.rst
+9   752bbb6 CI        +6.9      0        +8.2 0        0   n/a        run09_ci_time.rst
+=== ======= ========= ========= ======== ==== ======== === ========== ==========================
