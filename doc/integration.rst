@@ -183,13 +183,36 @@ its pin.
 Views
 -----
 
-``make views`` writes, under ``build/flow/views``: the abstract LEF, the final
-netlist, the SPEF, the ``func`` and ``shift`` SDC, and Liberty at SS and at FF,
-each written in a session with one corner loaded and from an SDC without
-``set_driving_cell``. Both Liberty views are of the ``func`` mode, and the
-``shift`` mode has its SDC only. ``make gds`` writes the merged GDS. The
-macros are left as empty cells in the GDS, as the platform provides no layout
-for them.
+Every view is built by ``make views`` from the routed database
+(``build/flow/final/final.odb``) of the signed-off layout:
+
+============================= ========================================= ==========
+File                          Content                                   Committed
+============================= ========================================= ==========
+``mendon.lef``                abstract: pins, M8 and M9 straps exact,   ``views/``
+                              M1 to M7 closed over the core
+``mendon_ss.lib``             Liberty at SS, ``func`` mode              ``views/``
+``mendon_ff.lib``             Liberty at FF, ``func`` mode              ``views/``
+``mendon.v``                  final netlist                             no
+``mendon.spef``               extracted parasitics                      no
+``mendon_func.sdc``           ``func`` constraints                      no
+``mendon_shift.sdc``          ``shift`` constraints                     no
+``pin_order.txt``             the written pin order                     no
+``final.gds``                 merged GDS (``make gds``)                 no
+============================= ========================================= ==========
+
+Each Liberty view is written in a session with one corner loaded and from an
+SDC without ``set_driving_cell``, because the writer would count the driver
+into every arc. Both Liberty views are of the ``func`` mode, and the
+``shift`` mode has its SDC only. The macros are left as empty cells in the
+GDS, as the platform provides no layout for them.
+
+Sign-off holds the committed views equal to the ones just built.
+``make views-check`` holds them to the design: the LEF's size to the outline,
+its pins to the written order, edges and layers, the supply pins to M9, the
+Liberty ports to the RTL, and the SS port timing to sign-off's port timing of
+the same layout within 5% of the period. ``make manifest RUN=...`` lists
+every view with its size, checksum, commit and sign-off run.
 
 Caveats
 -------
