@@ -4,8 +4,7 @@ Run 11: whole sign-off under the corrected limits
 The locked limits changed in two places: the cell limit is now 140,000 for a
 planned size of about 70,000 at LAGS 72, and the outline fixed at RTL freeze
 became a goal, die_area_um2 from 38,100 to 38,180 um2. We ran the whole
-sign-off with ``--record`` on commit 6d35b05 with the working tree of
-scripts/drc_windows.py and the integration notes only, on the layout of run 5
+sign-off with ``--record`` on commit afe8fc2, on the layout of run 5
 (unchanged, since the sine table's new heading line left the netlist equal to
 the old one, sha256 9a95c421). The bench now holds both handover-done pulses
 in an enable gap and sends a HANDOVER without ``pkt_in_last`` (runs 3 and 4
