@@ -12,27 +12,27 @@ Ports
 Every port is synchronous to the rising edge of ``clk``. Budgets are the
 ``func`` mode's, counted from the mean clock arrival at the port registers.
 
-==================== ===== ===== ====== ==========================================
-Port                  Dir   Width Edge   Meaning
-==================== ===== ===== ====== ==========================================
-``clk``               in    1     south  clock, 694 ps
-``rst_n``             in    1     south  synchronous reset, active low, 350 ps in
-``sample_en``         in    1     south  the subarray samples are valid, 310 ps in
-``sub0_i`` .. ``sub3_q`` in 10 x 8 south subarray samples, signed, 280 ps in
-``out_i``, ``out_q``  out   10    south  combined beam, signed, 310 ps out
-``out_valid``         out   1     south  one output sample this cycle, 310 ps out
-``pkt_in_data``       in    32    south  packet word from the modem, 350 ps in
-``pkt_in_valid``      in    1     south  word valid
-``pkt_in_last``       in    1     south  last word of a packet
-``pkt_in_ready``      out   1     south  word taken when valid and ready, 350 ps out
-``pkt_out_data``      out   32    south  packet word to the modem, 350 ps out
-``pkt_out_valid``     out   1     south  word valid
-``pkt_out_last``      out   1     south  last word of a packet
-``pkt_out_ready``     in    1     south  modem takes the word, 350 ps in
-``scan_en``           in    1     west   scan shift enable
-``scan_in``           in    16    west   scan chain inputs
-``scan_out``          out   16    west   scan chain outputs
-==================== ===== ===== ====== ==========================================
+======================== === ====== ===== ===========================================
+Port                     Dir Width  Edge  Meaning
+======================== === ====== ===== ===========================================
+``clk``                  in  1      south clock, 694 ps
+``rst_n``                in  1      south synchronous reset, active low, 350 ps in
+``sample_en``            in  1      south the subarray samples are valid, 310 ps in
+``sub0_i`` .. ``sub3_q`` in  10 x 8 south subarray samples, signed, 280 ps in
+``out_i``, ``out_q``     out 10     south combined beam, signed, 310 ps out
+``out_valid``            out 1      south one output sample this cycle, 310 ps out
+``pkt_in_data``          in  32     south packet word from the modem, 350 ps in
+``pkt_in_valid``         in  1      south word valid
+``pkt_in_last``          in  1      south last word of a packet
+``pkt_in_ready``         out 1      south word taken when valid and ready, 350 ps out
+``pkt_out_data``         out 32     south packet word to the modem, 350 ps out
+``pkt_out_valid``        out 1      south word valid
+``pkt_out_last``         out 1      south last word of a packet
+``pkt_out_ready``        in  1      south modem takes the word, 350 ps in
+``scan_en``              in  1      west  scan shift enable
+``scan_in``              in  16     west  scan chain inputs
+``scan_out``             out 16     west  scan chain outputs
+======================== === ====== ===== ===========================================
 
 Subarray order is ``sub0_i, sub0_q, sub1_i, ... sub3_q``. A word moves on a
 packet port in each cycle in which both valid and ready are high. The modem
@@ -110,28 +110,28 @@ All registers are 32 bits wide. Unused bits read as zero. The writable
 registers are shadow registers: they take effect at the slot that the next
 APPLY names.
 
-========= ============ ====== ========== =========================================
-Address    Name         Access Reset      Fields
-========= ============ ====== ========== =========================================
-0x00       ID           RO     see field  31:16 0x4D48, 15:8 version 1, 7:0 LAGS
-0x01       STATUS       RO     0          0 update busy, 1 handover busy,
-                                          2 filled, 15:8 crossfade weight wb
-0x02       COUNTS       RO     0          7:0 malformed packets, 15:8 refused
-                                          commands, 23:16 dropped reports;
-                                          each saturates at 255
-0x03       SLOT         RO     0          input slot counter
-0x10-0x13  WA0-WA3      RW     0          beam A weight of subarray k: 7:0 wi,
-                                          15:8 wq (Q1.7)
-0x14-0x17  WB0-WB3      RW     0          beam B weights, as WA
-0x18       SHIFT        RW     0          3:0 beam A shift, 11:8 beam B shift
-0x19       DEPTH_A      RW     0          12:0 depth of beam A, 0 to 8,160
-0x1A       DEPTH_B      RW     0          12:0 depth of beam B, 0 to 8,160
-0x1B       INTERP       RW     0          3:0 interpolator phase
-0x1C       NCO_FREQ     RW     0          23:0 frequency word F
-0x1D       NCO_PHASE    RW     0          23:0 phase loaded at the APPLY slot
-0x1E       COMB_SHIFT   RW     5          2:0 combiner shift CS
-0x1F       ACC_LOG      RW     12         3:0 accumulation length, 8 to 12
-========= ============ ====== ========== =========================================
+========= ========== ====== ========= ======================================
+Address   Name       Access Reset     Fields
+========= ========== ====== ========= ======================================
+0x00      ID         RO     see field 31:16 0x4D48, 15:8 version 1, 7:0 LAGS
+0x01      STATUS     RO     0         0 update busy, 1 handover busy,
+                                      2 filled, 15:8 crossfade weight wb
+0x02      COUNTS     RO     0         7:0 malformed packets, 15:8 refused
+                                      commands, 23:16 dropped reports;
+                                      each saturates at 255
+0x03      SLOT       RO     0         input slot counter
+0x10-0x13 WA0-WA3    RW     0         beam A weight of subarray k: 7:0 wi,
+                                      15:8 wq (Q1.7)
+0x14-0x17 WB0-WB3    RW     0         beam B weights, as WA
+0x18      SHIFT      RW     0         3:0 beam A shift, 11:8 beam B shift
+0x19      DEPTH_A    RW     0         12:0 depth of beam A, 0 to 8,160
+0x1A      DEPTH_B    RW     0         12:0 depth of beam B, 0 to 8,160
+0x1B      INTERP     RW     0         3:0 interpolator phase
+0x1C      NCO_FREQ   RW     0         23:0 frequency word F
+0x1D      NCO_PHASE  RW     0         23:0 phase loaded at the APPLY slot
+0x1E      COMB_SHIFT RW     5         2:0 combiner shift CS
+0x1F      ACC_LOG    RW     12        3:0 accumulation length, 8 to 12
+========= ========== ====== ========= ======================================
 
 STATUS bit 1 is high from the acceptance of a HANDOVER until wb reaches its
 target. Bit 2 is set once the input slot counter has reached FILL since the

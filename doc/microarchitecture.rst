@@ -99,18 +99,18 @@ takes it in an enabled cycle, and cleared in that cycle.
 Pipeline
 --------
 
-======================================= ========== ===============================
-Path                                     Latency    Note
-======================================= ========== ===============================
-ingress                                  1          port registers
-beamformer                               4          ``BF_LAT``
-align_buffer, input to taps at D = 0     ``BUF_LAT`` packing, write, read, window,
-                                                    lane select
-interpolator                             3          ``INT_LAT``
-rotator                                  4          ``ROT_LAT``
-combiner, input to output register       4          multiply 2, sum and round 1,
-                                                    output register 1
-======================================= ========== ===============================
+==================================== =========== =============================
+Path                                 Latency     Note
+==================================== =========== =============================
+ingress                              1           port registers
+beamformer                           4           ``BF_LAT``
+align_buffer, input to taps at D = 0 ``BUF_LAT`` packing, write, read, window,
+                                                 lane select
+interpolator                         3           ``INT_LAT``
+rotator                              4           ``ROT_LAT``
+combiner, input to output register   4           multiply 2, sum and round 1,
+                                                 output register 1
+==================================== =========== =============================
 
 The combiner delays beam A by ``INT_LAT + ROT_LAT`` and hands the aligned
 ``a`` and ``b`` to the correlator with their tag.

@@ -62,7 +62,7 @@ to 3. Each beam b (A or B) has four complex weights ``w_bk = wi + j wq`` of
     y_b[n]   = sum over k of w_bk * x_k[n]         (complex, 21-bit signed)
     beam_b[n] = sat(rnd(Re y_b, sh_b), 8) + j sat(rnd(Im y_b, sh_b), 8)
 
-The sum cannot overflow 21 bits (|x| <= 512, |w| <= 128). A shift of 10
+The sum cannot overflow 21 bits (magnitudes of at most 512 for x and 128 for w). A shift of 10
 brings a unit weight on one subarray back to the input's scale, less two
 bits.
 

@@ -33,24 +33,24 @@ layout with ``--record`` (25 min 41 s, 12 jobs), and its
 
 The figures below are the same in both runs.
 
-=============================== ================ ==========================
-Figure                           Value            Limit or target
-=============================== ================ ==========================
-Setup slack, func, SS            +10.7 ps         >= 0 at 694 ps
-Setup slack, shift, SS           +3,474 ps        >= 0 at 5 ns
-Hold slack, both modes, FF       +6.8 ps          >= 0
-Clock skew (sign-off, registers) 20.3 ps          own script: 21.8 ps, 60 ps
-Port register spread             10.2 ps          30 ps (5% or 30 ps)
-Clock slew                       26.4 ps          60 ps
-IR drop, worst rail              0.83% (5.3 mV)   3%
-Power at SS                      149.4 mW         (105.0 mW in the macros)
-Utilization                      63.5%            63%
-Synthesized cells                69,874           ceiling 164,000
+================================ ============== ==========================
+Figure                           Value          Limit or target
+================================ ============== ==========================
+Setup slack, func, SS            +10.7 ps       >= 0 at 694 ps
+Setup slack, shift, SS           +3,474 ps      >= 0 at 5 ns
+Hold slack, both modes, FF       +6.8 ps        >= 0
+Clock skew (sign-off, registers) 20.3 ps        own script: 21.8 ps, 60 ps
+Port register spread             10.2 ps        30 ps (5% or 30 ps)
+Clock slew                       26.4 ps        60 ps
+IR drop, worst rail              0.83% (5.3 mV) 3%
+Power at SS                      149.4 mW       (105.0 mW in the macros)
+Utilization                      63.5%          63%
+Synthesized cells                69,874         ceiling 164,000
 Placed cells                     74,967
 Router violations                0
-DRC markers beyond stock         0                (79,478 stock markers)
-Wire length                      350,066 um       M1 to M7 only
-=============================== ================ ==========================
+DRC markers beyond stock         0              (79,478 stock markers)
+Wire length                      350,066 um     M1 to M7 only
+================================ ============== ==========================
 
 Notes and limits of this run:
 

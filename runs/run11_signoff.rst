@@ -29,14 +29,14 @@ have the earlier bench).
 No recorded figure moved, so ``runs/signoff.csv`` is unchanged. The figures
 that did move are not in the record:
 
-====================== =================== ===================
-Figure                 Run 6               Run 11
-====================== =================== ===================
-Line coverage          821 of 824 (99.6%)  824 of 824 (100%)
-Branch coverage        345 of 346 (99.7%)  348 of 348 (100%)
+======================= ================== ==================
+Figure                  Run 6              Run 11
+======================= ================== ==================
+Line coverage           821 of 824 (99.6%) 824 of 824 (100%)
+Branch coverage         345 of 346 (99.7%) 348 of 348 (100%)
 RTL simulation, 10 runs 5.7 s              6.0 s
-Mutants                30 of 30, 19 of 20  30 of 30, 19 of 20
-====================== =================== ===================
+Mutants                 30 of 30, 19 of 20 30 of 30, 19 of 20
+======================= ================== ==================
 
 The size check reads the ``cells`` setting as the planned count and allows
 1.5 times it, so it prints "69607 cells (at most 2.1e+05) ... 140000
