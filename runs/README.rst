@@ -19,5 +19,6 @@ Run Commit  Stage     WNS (ps)  TNS (ps) Hold Overflow DRC Area (um2) Record
 7   62e4c27 CI        +6.9      0        +8.2 0        0   n/a        run07_ci.rst
 8   62e4c27 sign-off  +10.7     0        +6.8 0        0   11,725     run08_make_signoff.rst
 9   752bbb6 CI        +6.9      0        +8.2 0        0   n/a        run09_ci_time.rst
+10  627902e DRC draws n/a       n/a      n/a  n/a      0   n/a        run10_drc_coverage.rst
 11  afe8fc2 sign-off  +10.7     0        +6.8 0        0   11,725     run11_signoff.rst
 === ======= ========= ========= ======== ==== ======== === ========== ==========================
