@@ -128,8 +128,9 @@ Findings
        free-running logic is counted only in a cycle with the enable high, and
        requests the other way are held until an enabled cycle.
      - bench checks of its own (``out_valid`` once per enabled cycle), runs
-       ``gaps`` and ``packets``
-     - passes (run 3)
+       ``gaps`` and ``packets``, and run ``handover`` with both handover-done
+       pulses in an enable gap
+     - passes (runs 3 and 11)
    * - S4
      - medium
      - A write to a shadow register while an earlier update's strobe is still

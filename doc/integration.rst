@@ -4,7 +4,7 @@ MENDON-HHC integration notes
 These notes are for the chip team that places ``mendon`` beside the RF front
 end and the modem. The block is flat, with one clock and no asynchronous
 input, so its Liberty views carry all of its timing. The figures below are
-those of the signed-off layout (MENDON-HHC runs, runs 6 and 8).
+those of the signed-off layout (MENDON-HHC runs, runs 6, 8 and 11).
 
 RTL freeze
 ----------
@@ -226,11 +226,11 @@ Caveats
   simulation without cell delays, and the IR drop is static.
 * One set of RC rules serves both corners, so the SPEF and the wire
   capacitance are the same at SS and at FF.
-* DRC ran on 81 of the die's 405 windows. The kit has no LVS deck, so LVS
+* DRC ran on sampled windows of 10 um. Eight draws covered 236 of the die's
+  405 windows, 24 of the 126 over the macros, with no marker beyond those
+  that stock blocks have (MENDON-HHC runs, run 10). The kit has no LVS deck, so LVS
   traced the GDS metal to the cells' pins and extracted no device. The kit has
   no antenna rules, and antenna was not checked.
 * The equivalence of the routed netlist with the RTL was proven with
   ``scan_en`` at 0 for 40,585 of 42,655 compare points. The other 2,070 rest
   on random simulation. The scan path is covered by the shift simulation only.
-* No release run of the sign-off has been made, and the views are built by
-  ``make views`` rather than committed.

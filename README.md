@@ -16,39 +16,58 @@ It is one flat ASAP7 block, `mendon`, at 1.44 GHz (694 ps) at SS, 0.63 V,
 correlator between them, the beamformer south-west, control and the output
 stages along the south edge.*
 
-**Status: signed off at its targets.** `make signoff` from a clean checkout
-(run 8, commit 62e4c27) and the whole sign-off run of run 6 both give
-SIGNOFF PASS on the routed block (29 checks passed in run 8, with the figure
-record), and the project's own checks pass. The figures below come from run
-6, which run 8 repeated exactly, on the layout of run 5 (the flow of commit 7ca70f2 on the RTL of commit ddde400,
-frozen since).
+**Status: release 1.0, signed off at its targets.** The whole sign-off run
+gives SIGNOFF PASS on the routed block under the locked limits, with the die
+area goal in (run 11, commit afe8fc2, 29 checks passed), and the project's
+own checks pass. The figures below come from run 11 and, where the table
+says so, from the own scripts of run 5 on the same layout. The layout is that
+of run 5 (the flow of commit 7ca70f2 on the RTL frozen at commit ddde400),
+rebuilt identically in runs 7, 8 and 9.
+
+## Release 1.0
+
+The release hands over the block at the outline and pin order of the
+integration notes (`doc/integration.rst`). Every view is built by make from
+the routed database:
+
+| View | How it is built | In the repository |
+|---|---|---|
+| Abstract LEF | `make views` | `views/mendon.lef` |
+| Liberty at SS and FF, `func` mode | `make views` | `views/mendon_ss.lib`, `views/mendon_ff.lib` |
+| Final netlist, SPEF, `func` and `shift` SDC, pin order | `make views` | no, built in `build/flow/views/` |
+| Merged GDS | `make gds` | no, built in `build/flow/final/` |
+| Manifest of the views | `make manifest RUN=...` | in the release record |
+
+Sign-off holds the committed views equal to the built ones, and
+`make views-check` holds them to the outline, the pin order and the port
+timing of sign-off. The release sign-off and the clean rebuild are recorded
+in `runs/`.
 
 ## Targets and results
 
-Figures from the whole sign-off run of run 6 (layout of run 5, RTL at commit
-ddde400) unless the table names another run.
-
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock at SS with 5% OCV, func | 694 ps | setup slack +10.7 ps | 6 |
-| Scan shift, SS | 5 ns | setup slack +3,474 ps | 6 |
-| Hold at FF, both modes | >= 0 | +6.8 ps | 6 |
-| Setup and hold uncertainty | 21 ps, 8 ps | in the SDC of both modes, checked by sign-off | 6 |
-| Port budgets (in/out) | as the specification | sign-off sdc and port checks pass | 6 |
-| Clock skew over every sink, macros in | 60 ps | 21.8 ps (SS), 15.7 ps (FF) | 5 |
-| Port registers against the mean | 30 ps | 11.3 ps | 5 |
-| Enable and broadcast endpoints, setup | met, not pipelined | +38.9 ps (520), +164.7 ps (576) | 5 |
-| SLVT share | at most 35% of cells | 15.5% | 5 |
-| Static IR drop per rail | 3% | 0.83% (estimate, typical-only macro power) | 6 |
-| Utilization | 63% | 63.5% | 6 |
-| Latency, port to port | at most 28 cycles | 25 | 6 |
-| Samples per enabled cycle | at least 1.0 | 1.0 | 6 |
-| Samples per full-window estimate | at most 4,096 | 4,096 | 6 |
-| Hitless switchover, bit-exact, with gaps | 10 bench runs | 10 of 10, RTL and netlists | 6 |
-| Pin order and edges | written order | floorplan check passes | 5 |
-| Size | about 70,000 cells at LAGS 72, at most 140,000 | 69,874 synthesized, 74,967 placed | 6 |
-| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | 4, 6 |
-| Line and branch coverage | 90% | 99.6%, 99.7% | 6 |
+| Clock at SS with 5% OCV, func | 694 ps | setup slack +10.7 ps | 11 |
+| Scan shift, SS | 5 ns | setup slack +3,474 ps | 11 |
+| Hold at FF, both modes | >= 0 | +6.8 ps | 11 |
+| Setup and hold uncertainty | 21 ps, 8 ps | in the SDC of both modes, checked by sign-off | 11 |
+| Port budgets (in/out) | as the specification | sign-off sdc and port checks pass | 11 |
+| Clock skew over every sink, macros in | 60 ps | 21.8 ps (SS), 15.7 ps (FF), own script | 5 |
+| Port registers against the mean | 30 ps | 11.3 ps, own script | 5 |
+| Enable and broadcast endpoints, setup | met, not pipelined | +38.9 ps (520), +164.7 ps (576), own script | 5 |
+| SLVT share | at most 35% of cells | 15.5%, own script | 5 |
+| Static IR drop per rail | 3% | 0.83% (estimate, typical-only macro power) | 11 |
+| Utilization | 63% | 63.5% | 11 |
+| Die area (outline at RTL freeze) | 38,100 to 38,180 um2 | 38,139 um2 | 11 |
+| Latency, port to port | at most 28 cycles | 25 | 11 |
+| Samples per enabled cycle | at least 1.0 | 1.0 | 11 |
+| Samples per full-window estimate | at most 4,096 | 4,096 | 11 |
+| Hitless switchover, bit-exact, with gaps | 10 bench runs | 10 of 10, RTL and netlists | 11 |
+| Pin order and edges | written order | floorplan and view checks pass | 5, 11 |
+| Size | about 70,000 cells at LAGS 72, at most 140,000 | 69,874 synthesized, 74,967 placed | 11 |
+| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | 11 |
+| Line and branch coverage | 90% | 100%, 100% | 11 |
+| DRC, sampled windows | no rule beyond stock | 0 in each of 8 draws, 236 of 405 windows | 10 |
 
 The macros have a typical timing view only, so every path through a macro is
 an estimate with a 10% derate.
@@ -58,27 +77,29 @@ an estimate with a 10% derate.
 Closed: the specification, interface and review table (`doc/`), the
 reference model and its cases, the RTL at LAGS 72 (frozen, with the outline
 and pin order in the integration notes), the testbench (10 runs on RTL and
-on both netlists), coverage and mutants, synthesis, floorplan, power grid,
-placement, scan (16 chains), clock tree, routing, the ECO stage, GDS and the
-hand-off views (`make views`: LEF, netlist, SPEF, SDC, SS and FF Liberty), and
-the whole sign-off run with the checks of our own: four-state reset check,
-scan shift through every chain, equivalence of the routed netlist, clock skew
-over every sink, enable and broadcast slack, pin order and floorplan, SLVT
-share.
+on both netlists, with both handover-done pulses in enable gaps), coverage
+and mutants, synthesis, floorplan, power grid, placement, scan (16 chains),
+clock tree, routing, the ECO stage, GDS, the hand-off views with their
+check and manifest, the integration notes, and the whole sign-off run with
+the checks of our own: four-state reset check, scan shift through every
+chain, equivalence of the routed netlist, clock skew over every sink, enable
+and broadcast slack, pin order and floorplan, SLVT share, sine table against
+the model. CI takes about 11 minutes on 8 cores (run 9).
 
 Open, and listed in the run records:
 
 * The macros have a typical-only timing view and no power figure of their
   own beyond the 3 mW of the specification, so macro paths, power and IR drop
   are estimates.
-* One mutant survives in the buffer's new-depth register; it cannot be seen
-  at the outputs because of the shadow lock (run 4).
-* No case puts the handover-done pulse in an enable gap; its fix rests on
-  reasoning and on the apply-done case that failed before it (run 3).
+* One mutant survives in the buffer's new-depth register. No input sequence
+  was found that shows it, and the argument why none can is in the
+  verification plan (run 11).
+* DRC has covered 236 of the die's 405 windows over eight draws (58%), 24 of
+  the 126 windows over the macros. Sign-off's draw favours windows with
+  wires, so each further draw adds fewer, and four fifths were out of reach
+  in this session (run 10).
 * The ECO stage had no work on the final layout; its round ran only on an
   earlier layout (run 5).
-* A release run (`signoff run --release`) has not been made, and the
-  hand-off views are built by `make views`, not committed.
 
 ## Using it
 
@@ -97,10 +118,13 @@ sign-off bench, coverage and mutant checks, builds the block at full size
 through detailed routing and the ECO stage, holds the placed design to the
 floorplan targets and the early sign-off checks, fails on negative slack or a
 router violation that `signoff/pending` does not list, proves the routed
-netlist equal to the RTL, and runs the own checks with their fault targets.
-`make signoff` builds everything from a clean checkout and runs the whole
-sign-off and the own checks. Other targets: `make synth`, `make place`,
-`make final`, `make views`, `make bench`, `make early`, `make checks`.
+netlist equal to the RTL, builds the views and holds the committed ones equal
+to them, and runs the own checks with their fault targets. Its steps run in
+three pinned lanes side by side, and `build/ci_times.txt` gives the time of
+each. `make signoff` builds everything from a clean checkout and runs the
+whole sign-off, the own checks, the view check and the manifest. Other
+targets: `make synth`, `make place`, `make final`, `make views`, `make bench`,
+`make early`, `make checks`, `make pin-table`, `make scan-table`.
 
 | Folder | Content |
 |---|---|
@@ -111,7 +135,8 @@ sign-off and the own checks. Other targets: `make synth`, `make place`,
 | `tests/cases/` | generated stimulus and expected results |
 | `constraints/` | SDC of the `func` and `shift` modes |
 | `flow/` | floorplan, power grid, scan and placement scripts and settings |
-| `scripts/` | layout checks, reports and pictures |
-| `signoff/` | sign-off configuration, locked limits, pending items |
+| `scripts/` | own checks, reports, tables and pictures, CI lanes |
+| `signoff/` | sign-off configuration and locked limits |
+| `views/` | committed hand-off views: abstract LEF, SS and FF Liberty |
 | `runs/` | run table and records |
 | `tools/` | tool-specific make include, synthesis script and notes |
