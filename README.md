@@ -18,8 +18,10 @@ stages along the south edge.*
 
 **Status: release 1.0, signed off at its targets.** The whole sign-off run
 gives SIGNOFF PASS on the routed block under the locked limits, with the die
-area goal in (run 11, commit afe8fc2, 29 checks passed), and the project's
-own checks pass. The figures below come from run 11 and, where the table
+area goal in (run 11, commit afe8fc2, 29 checks passed). The release
+sign-off, `signoff run --release` on the release commit eed71c6, passes 30
+checks with nothing open and every figure equal to the record (run 12), and
+the project's own checks pass. The figures below come from run 11 and, where the table
 says so, from the own scripts of run 5 on the same layout. The layout is that
 of run 5 (the flow of commit 7ca70f2 on the RTL frozen at commit ddde400),
 rebuilt identically in runs 7, 8 and 9.
@@ -36,12 +38,12 @@ the routed database:
 | Liberty at SS and FF, `func` mode | `make views` | `views/mendon_ss.lib`, `views/mendon_ff.lib` |
 | Final netlist, SPEF, `func` and `shift` SDC, pin order | `make views` | no, built in `build/flow/views/` |
 | Merged GDS | `make gds` | no, built in `build/flow/final/` |
-| Manifest of the views | `make manifest RUN=...` | in the release record |
+| Manifest of the views | `make manifest RUN=...` | `runs/run12_manifest.txt` |
 
 Sign-off holds the committed views equal to the built ones, and
 `make views-check` holds them to the outline, the pin order and the port
-timing of sign-off. The release sign-off and the clean rebuild are recorded
-in `runs/`.
+timing of sign-off. The release sign-off is run 12, and the clean rebuild
+of the release commit is recorded in `runs/` beside it.
 
 ## Targets and results
 
