@@ -22,4 +22,5 @@ Run Commit  Stage     WNS (ps)  TNS (ps) Hold Overflow DRC Area (um2) Record
 10  627902e DRC draws n/a       n/a      n/a  n/a      0   n/a        run10_drc_coverage.rst
 11  afe8fc2 sign-off  +10.7     0        +6.8 0        0   11,725     run11_signoff.rst
 12  eed71c6 release   +10.7     0        +6.8 0        0   11,725     run12_release.rst
+13  eed71c6 sign-off  +10.7     0        +6.8 0        0   11,725     run13_clean_checkout.rst
 === ======= ========= ========= ======== ==== ======== === ========== ==========================

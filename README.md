@@ -21,7 +21,8 @@ gives SIGNOFF PASS on the routed block under the locked limits, with the die
 area goal in (run 11, commit afe8fc2, 29 checks passed). The release
 sign-off, `signoff run --release` on the release commit eed71c6, passes 30
 checks with nothing open and every figure equal to the record (run 12), and
-the project's own checks pass. The figures below come from run 11 and, where the table
+the project's own checks pass. `make signoff` from a clean checkout of the
+release commit repeats every figure (run 13). The figures below come from run 11 and, where the table
 says so, from the own scripts of run 5 on the same layout. The layout is that
 of run 5 (the flow of commit 7ca70f2 on the RTL frozen at commit ddde400),
 rebuilt identically in runs 7, 8 and 9.
@@ -43,7 +44,8 @@ the routed database:
 Sign-off holds the committed views equal to the built ones, and
 `make views-check` holds them to the outline, the pin order and the port
 timing of sign-off. The release sign-off is run 12, and the clean rebuild
-of the release commit is recorded in `runs/` beside it.
+of the release commit is run 13. The merged GDS carries its write dates, so
+its checksum changes with each build while the DEF and views do not.
 
 ## Targets and results
 
@@ -86,7 +88,7 @@ check and manifest, the integration notes, and the whole sign-off run with
 the checks of our own: four-state reset check, scan shift through every
 chain, equivalence of the routed netlist, clock skew over every sink, enable
 and broadcast slack, pin order and floorplan, SLVT share, sine table against
-the model. CI takes about 11 minutes on 8 cores (run 9).
+the model. CI takes about 11 to 12 minutes on 7 or 8 cores (runs 9 and 13).
 
 Open, and listed in the run records:
 
