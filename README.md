@@ -22,10 +22,12 @@ area goal in (run 11, commit afe8fc2, 29 checks passed). The release
 sign-off, `signoff run --release` on the release commit eed71c6, passes 30
 checks with nothing open and every figure equal to the record (run 12), and
 the project's own checks pass. `make signoff` from a clean checkout of the
-release commit repeats every figure (run 13). The figures below come from run 11 and, where the table
-says so, from the own scripts of run 5 on the same layout. The layout is that
-of run 5 (the flow of commit 7ca70f2 on the RTL frozen at commit ddde400),
-rebuilt identically in runs 7, 8 and 9.
+release commit repeats every figure (run 13). The figures below come from
+run 11 (commit afe8fc2) and, where the table says so, from the own scripts
+of run 5 on the same layout. The layout is that of run 5 (the flow of commit
+7ca70f2 on the RTL frozen at commit ddde400), rebuilt identically in runs 7,
+8, 9 and 13. The commits after the release commit eed71c6 add run records
+only, so every figure holds for this README's commit too.
 
 ## Release 1.0
 
@@ -102,6 +104,12 @@ Open, and listed in the run records:
   the 126 windows over the macros. Sign-off's draw favours windows with
   wires, so each further draw adds fewer, and four fifths were out of reach
   in this session (run 10).
+* The view check's port timing tolerance is 5% of the period (34.7 ps), and
+  `scan_en` already differs from sign-off by 33.2 ps, mostly the driver
+  cell that sign-off adds and the view leaves out. A later layout can fail
+  this item with correct views (runs 12 and 13).
+* The merged GDS carries its write dates, so it is not byte-reproducible and
+  its manifest checksum changes with each build (run 13).
 * The ECO stage had no work on the final layout; its round ran only on an
   earlier layout (run 5).
 
