@@ -29,7 +29,7 @@ ECO_MAKE = $(MAKE) --no-print-directory ECO_SUBMAKE=1 FLOW_OUT=$(ECO_FLOW) FLOW_
            PLACED_DEF=$(ECO_FLOW)/final/final.def VIEW_DIR=$(ECO_VIEW_DIR) SIGNOFF_RUN=$(ECO_SIGNOFF) \
            -o $(ECO_FLOW)/final/final.odb -o $(ECO_FLOW)/final/final.def -o $(ECO_FLOW)/final/final.v
 
-.PHONY: eco-picture eco-scan-table eco-gate eco-equiv eco-src eco-synth eco-bench eco-layout eco-route eco-final eco-checks eco-views eco-views-commit \
+.PHONY: eco-plan eco-plan-fault eco-plan-units eco-supply-fault eco-picture eco-scan-table eco-gate eco-equiv eco-src eco-synth eco-bench eco-layout eco-route eco-final eco-checks eco-views eco-views-commit \
         eco-signoff eco-manifest
 
 # PATCHED COPY
@@ -51,6 +51,33 @@ $(ECO_NETLIST): $(ECO_SRC)/.patched FORCE
 	$(ECO_MAKE) synth
 
 eco-synth: $(ECO_NETLIST)
+
+# PLANNED SIZE
+# The change's planned cell count: the patched synthesis against 1.0's, both
+# with 1.0's script and settings (flat). The goal on cells_added must be 1.5
+# times that count. eco-plan-units prints control's counts with the units
+# kept apart, for information only: the units that the patch leaves alone
+# change by up to 3.5% between those two runs, more than the change itself.
+eco-plan: $(NETLIST) $(ECO_NETLIST)
+	python3 scripts/eco_plan.py --unit mendon --before $(SYNTH_DIR)/cells.txt \
+	    --after $(ECO_DIR)/synth/cells.txt --config $(ECO_CONFIG) > $(ECO_DIR)/plan.txt; \
+	    status=$$?; cat $(ECO_DIR)/plan.txt; exit $$status
+
+# The same check on a configuration whose goal is one cell looser must fail.
+eco-plan-fault: $(NETLIST) $(ECO_NETLIST)
+	mkdir -p $(ECO_DIR)/plan_fault
+	python3 tests/faults/break_goal.py $(ECO_CONFIG) $(ECO_DIR)/plan_fault/config.toml
+	! python3 scripts/eco_plan.py --unit mendon --before $(SYNTH_DIR)/cells.txt \
+	    --after $(ECO_DIR)/synth/cells.txt --config $(ECO_DIR)/plan_fault/config.toml \
+	    > $(ECO_DIR)/plan_fault/check.txt
+	cat $(ECO_DIR)/plan_fault/check.txt
+	grep -q "^eco plan FAIL: cells_added goal" $(ECO_DIR)/plan_fault/check.txt
+
+eco-plan-units: $(ECO_SRC)/.patched
+	$(MAKE) --no-print-directory synth-units
+	$(ECO_MAKE) synth-units
+	python3 scripts/eco_plan.py --no-goal --unit control --before $(SYNTH_DIR)/units/cells.txt \
+	    --after $(ECO_DIR)/synth/units/cells.txt
 
 eco-bench: $(ECO_SRC)/.patched
 	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(ECO_DIR)/signoff_bench
@@ -123,6 +150,14 @@ eco-layout: eco-final eco-views
 eco-checks: eco-final $(ECO_NETLIST)
 	$(ECO_MAKE) check-floorplan xcheck scan-shift slvt-share equiv
 
+# The supply check of the final step, seen to fail: fillers with open supply
+# pins under dont_touch supply nets must be counted and stop the step.
+eco-supply-fault: $(ECO_FLOW)/final/final.odb
+	mkdir -p $(ECO_DIR)/supply_fault
+	INPUT_DIR=$(ECO_FLOW)/final RESULTS_DIR=$(ECO_DIR)/supply_fault \
+	    $(PIN) $(PNR) -log $(ECO_DIR)/supply_fault/fault.log $(ECO_SCRIPTS)/supply_fault.tcl > /dev/null
+	grep "^eco supply fault" $(ECO_DIR)/supply_fault/fault.log
+
 # DOCUMENTS
 # The chain table of release 1.1, beside the one of 1.0.
 eco-scan-table: eco-final
@@ -140,7 +175,7 @@ eco-equiv: eco-final $(ECO_NETLIST)
 	$(ECO_MAKE) equiv
 
 # SIGN-OFF
-eco-signoff: eco-layout eco-checks
+eco-signoff: eco-layout eco-checks eco-plan
 	$(SIGNOFF) run $(ECO_CONFIG) -j $(THREADS)
 	$(ECO_MAKE) views-check manifest RUN="make eco-signoff"
 

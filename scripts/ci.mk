@@ -18,7 +18,7 @@ CI_SHARES = flow=2 bench=3 early=3
 CI_LANE.flow  = synth floorplan pdn place-db cts-db route eco final-skew gds final-endpoints final gate \
                 equiv scan-shift scan-shift-fault eco-route eco-gate eco-equiv
 CI_LANE.bench = bench cts clock-skew-fault slvt-share slvt-share-fault eco-bench
-CI_LANE.early = check model eco-src eco-synth sine-table sine-table-fault xcheck xcheck-fault handover-gap-fault \
+CI_LANE.early = check model eco-src eco-synth eco-plan eco-plan-fault sine-table sine-table-fault xcheck xcheck-fault handover-gap-fault \
                 equiv-stages place \
                 check-floorplan check-floorplan-fault gate-fault early views views-rebuilt views-check-fault \
                 manifest-fault pin-table-fault
@@ -58,6 +58,7 @@ ci-pin-table-fault: ci-eco
 ci-eco-route: ci-eco
 ci-eco-synth ci-eco-bench: ci-eco-src
 ci-eco-equiv: ci-eco-gate ci-eco-synth
+ci-eco-plan ci-eco-plan-fault: ci-synth ci-eco-synth
 
 ci_chain = $(if $(word 2,$(1)),$(eval ci-$(word 2,$(1)): ci-$(word 1,$(1)))$(call ci_chain,$(wordlist 2,$(words $(1)),$(1))))
 $(foreach lane,$(CI_LANES),$(call ci_chain,$(CI_LANE.$(lane))))

@@ -36,11 +36,12 @@ reason = "the DONE-waiting flag is the one flop that release 1.1 adds; it hangs 
 figure = "cells_moved"
 max = 0
 
-# The patched synthesis gives control 4,474 cells against 4,200 in release 1.0
-# (units kept apart), so the change is planned at 274 cells.
+# The patched synthesis (1.0's script and settings) gives 70,236 cells against
+# 69,890 for release 1.0, so the change is planned at 346 cells; make eco-plan
+# checks that this goal is 1.5 times that count.
 [[goal]]
 figure = "cells_added"
-max = 411
+max = 519
 
 [[rebuilt]]
 committed = "views/done_packet/mendon.lef"
