@@ -10,11 +10,26 @@ are from the build at commit 98c7880, and the sign-off figures from run 15.
 Planned size of the change
 --------------------------
 
-Synthesis of the patched RTL with the script and settings of 1.0 and the
-units kept apart (``make synth-units`` on both copies) gives control 4,474
-cells against 4,200, so the change is planned at 274 cells and the goal on
-cells added is 411 (1.5 times). The flat synthesis of the patched RTL has
-70,220 cells and 13,800 registers, one more than 1.0.
+Synthesis of the patched RTL with the script and settings of 1.0 gives
+70,236 cells and 13,800 registers (70,220 cells without the 16 macros, as
+sign-off counts them), one register more than 1.0's 69,890 cells. The change
+is therefore planned at 346 cells, and the goal on cells added is 519
+(1.5 times). ``make eco-plan`` reads both synthesis reports and fails unless
+the goal in ``signoff/mendon_done_packet.toml`` is that figure.
+
+Correction (commit 7d1ef84, after runs 15 and 16): this record first gave a
+planned count of 274 cells and a goal of 411, from control's count with the
+units kept apart, 4,474 cells patched against 4,200. The 4,200 was read from
+a units synthesis of an older RTL (12,974 registers, before LAGS became 72).
+The units synthesis of the present 1.0 RTL (``make eco-plan-units``) gives
+control 4,441 cells, so with the units kept apart the change is 33 cells;
+but units that the patch leaves alone differ by up to 3.5% between those two
+runs (correlator 37,997 against 39,314 cells), more than the change itself,
+and keeping units apart is not one of 1.0's settings. The goal now follows
+the flat synthesis, as above. Runs 15 and 16 judged cells added against 411;
+the 171 cells added lie within either goal. Against the units figure of 33
+(a goal of 49) the edit would be 3.5 times too large; the plan's own estimate
+was 60 to 120 gates.
 
 The edit
 --------
@@ -42,7 +57,8 @@ Item                        Result (make eco-final, sign-off run 15)
 ========================== =========================================
 Cells added                 171 (84 patch cells kept by the repair,
                             the flag, 46 rebuffers, 39 remapped
-                            cells, 1 slew buffer), goal at most 411
+                            cells, 1 slew buffer), goal at most 519
+                            (411 in runs 15 and 16)
 Cells moved                 0, goal at most 0
 Cells removed               0 (fillers aside)
 Cells resized               14 cells of 1.0, threshold flavour only

@@ -59,7 +59,7 @@ pins and the abstract did not change.
 | Hold at FF | >= 0 | +6.8 ps | 15 |
 | Worst path through the new logic | >= 0 | +14.4 ps (flow extraction) | 14 |
 | Cells of 1.0 moved | at most 0 | 0 | 15 |
-| Cells added | at most 411 (1.5 x 274 planned) | 171 | 15 |
+| Cells added | at most 519 (1.5 x 346 planned, `make eco-plan`; runs 15 and 16 judged it against 411, derived from a stale synthesis, run 14) | 171 | 15 |
 | Cells removed, resized | reported | 0, 14 (threshold flavour only) | 15 |
 | Frozen ports, pins, pin order, outline, placement, clock tree | unchanged but the listed flop | pass | 15 |
 | Equivalence with the patched synthesis | proved | pass, and own check against the patched RTL | 15, 14 |
