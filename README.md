@@ -22,7 +22,8 @@ area goal in (run 11, commit afe8fc2, 29 checks passed). The release
 sign-off, `signoff run --release` on the release commit eed71c6, passes 30
 checks with nothing open and every figure equal to the record (run 12), and
 the project's own checks pass. `make signoff` from a clean checkout of the
-release commit repeats every figure (run 13). The figures below come from
+release commit repeats every figure (run 13), and again from a clean
+checkout of 7d1ef84 together with release 1.1 (run 19). The figures below come from
 run 11 (commit afe8fc2) and, where the table says so, from the own scripts
 of run 5 on the same layout. The layout is that of run 5 (the flow of commit
 7ca70f2 on the RTL frozen at commit ddde400), rebuilt identically in runs 7,
@@ -47,9 +48,13 @@ make applies to a copy of the project, and the layout steps in
 
 **Status of 1.1: signed off.** The whole sign-off passes (run 15, commit
 98c7880, SIGNOFF PASS, 30 checks, record written), and the release sign-off
-on commit 44b9edf passes 31 checks with nothing open and every figure within
-the record (run 16, manifest in `runs/run16_manifest.txt`). `make signoff`
-from a clean checkout has not been repeated for 1.1. The views of 1.1 are in `views/done_packet/`; its LEF is
+passes 31 checks with nothing open and every figure within the record, first
+on commit 44b9edf (run 16) and again on commit 306079e (run 18, manifest in
+`runs/run18_manifest.txt`), after commit 7d1ef84 corrected the goal on cells
+added from 411 to 519 (run 14, Planned size of the change). `make signoff`
+from a clean checkout of 7d1ef84 signs off both releases and repeats every
+figure of this README, with views equal to those of runs 12 and 16 (run 19,
+5,342 s). The views of 1.1 are in `views/done_packet/`; its LEF is
 equal to that of 1.0 but for the header line that names its database, so the
 pins and the abstract did not change.
 
@@ -59,7 +64,7 @@ pins and the abstract did not change.
 | Hold at FF | >= 0 | +6.8 ps | 15 |
 | Worst path through the new logic | >= 0 | +14.4 ps (flow extraction) | 14 |
 | Cells of 1.0 moved | at most 0 | 0 | 15 |
-| Cells added | at most 519 (1.5 x 346 planned, `make eco-plan`; runs 15 and 16 judged it against 411, derived from a stale synthesis, run 14) | 171 | 15 |
+| Cells added | at most 519 (1.5 x 346 planned, `make eco-plan`; runs 15 and 16 judged it against 411, derived from a stale synthesis, run 14) | 171 | 15, 18, 19 |
 | Cells removed, resized | reported | 0, 14 (threshold flavour only) | 15 |
 | Frozen ports, pins, pin order, outline, placement, clock tree | unchanged but the listed flop | pass | 15 |
 | Equivalence with the patched synthesis | proved | pass, and own check against the patched RTL | 15, 14 |
@@ -156,12 +161,15 @@ Open, and listed in the run records:
 
 ### Open for release 1.1
 
-- `make signoff` from a clean checkout, for both releases, has not been run.
-  `make ci` from a fresh clone of 40febb8, with the new steps (1.1 bench, ECO
-  through routing, its flow gate and equivalence), passed in 741 s (run 17);
-  `.ci/run` itself was not run for this commit.
-- The own checks ran on the 1.1 layout one build before run 15, whose only
-  change was the supply connection of fillers (run 15).
+- `make ci` from a fresh clone of 40febb8, with the new steps (1.1 bench, ECO
+  through routing, its flow gate and equivalence), passed in 741 s (run 17),
+  and CI of that landing passed. The steps `eco-plan` and `eco-plan-fault`
+  joined CI later (commit 7d1ef84); CI of their landing is not yet seen here.
+- The goal on cells added was first derived from a stale synthesis (411);
+  the derivation is now made by `make eco-plan` (346 planned cells, goal
+  519). With the units kept apart the same change is 33 cells of control,
+  a figure that the other units' variation between the two runs swamps; the
+  edit's 171 cells would be 3.5 times that (run 14).
 - The R11 case without backpressure (a HANDOVER judged a few cycles after the
   done pulse) is not in the bench, because the model cannot place the pulse
   to the cycle (verification plan, Release 1.1).
