@@ -30,4 +30,5 @@ Run Commit  Stage     WNS (ps)  TNS (ps) Hold Overflow DRC Area (um2) Record
 18  306079e release   +10.7     0        +6.8 0        0   11,740     run18_release_1_1.rst
 19  7d1ef84 sign-off  +10.7     0        +6.8 0        0   11,725     run19_clean_checkout_both.rst (1.0)
 19  7d1ef84 sign-off  +10.7     0        +6.8 0        0   11,740     run19_clean_checkout_both.rst (1.1)
+20  b82aad5 CI        +6.5      0        +8.2 0        0   n/a        run20_ci_plan.rst
 === ======= ========= ========= ======== ==== ======== === ========== ==========================

@@ -163,8 +163,10 @@ Open, and listed in the run records:
 
 - `make ci` from a fresh clone of 40febb8, with the new steps (1.1 bench, ECO
   through routing, its flow gate and equivalence), passed in 741 s (run 17),
-  and CI of that landing passed. The steps `eco-plan` and `eco-plan-fault`
-  joined CI later (commit 7d1ef84); CI of their landing is not yet seen here.
+  and CI of that landing passed. With the steps `eco-plan` and
+  `eco-plan-fault` added, `make ci` from a fresh clone of b82aad5 passed in
+  766 s (run 20); `.ci/run` itself (package installs, empty HOME) runs only
+  in CI.
 - The goal on cells added was first derived from a stale synthesis (411);
   the derivation is now made by `make eco-plan` (346 planned cells, goal
   519). With the units kept apart the same change is 33 cells of control,
