@@ -25,7 +25,6 @@ Release 1.0
    SCAN PASS: 16 chains, 1736 cycles, every bit at every scan_out
    slvt PASS: 11596 of 74967 cells are SLVT, 15.5% against 35%
    equiv PASS: build/flow/final/final.v against the RTL, exit 0 after 81 s
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    PASS  goals        5 of 5 items passed, 0 s
    PASS  record       17 of 17 items passed, 0 s
    SIGNOFF PASS mendon: 29 passed; not applicable: lock, frozen, antenna, levels, faults
