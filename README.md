@@ -27,11 +27,12 @@ checkout of 7d1ef84 together with release 1.1 (run 19). The figures below come f
 run 11 (commit afe8fc2) and, where the table says so, from the own scripts
 of run 5 on the same layout. The layout is that of run 5 (the flow of commit
 7ca70f2 on the RTL frozen at commit ddde400), rebuilt identically in runs 7,
-8, 9 and 13. The commits after the release commit eed71c6 add run records
+8, 9, 13 and 19. The commits after the release commit eed71c6 add run records
 and release 1.1. They leave the RTL, constraints and layout scripts of 1.0
 as they were (the floorplan check only got faster, with the same result), so
 the 1.0 figures hold for this README's commit too; make rebuilds the 1.0
-layout unchanged as the base of the ECO (run 13 found the rebuilt DEF byte-identical).
+layout unchanged as the base of the ECO (runs 13 and 19 found the rebuilt
+DEF byte-identical). Release 1.1 is signed off as well (next section).
 
 ## Release 1.1
 
