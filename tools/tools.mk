@@ -16,3 +16,8 @@ synth_command = $(SYNTH) $(SYNTH_SCRIPT) out=$(1) threads=$(THREADS) "lags=$(LAG
 # runs leave out the cells' timing.
 sim_command = $(SIM) -f $(1) --top $(2) --seed $(3) --threads $(4) $(5)
 SIM_GATE_OPTIONS = -nospecify
+
+# Gate-level runs for the power estimate start their registers from a seeded
+# random state, as the sign-off's own run does, and write the activity of the
+# design under $(2) as SAIF to $(1).
+sim_activity_options = -initreg random:1 --activity $(1) --activity-scope $(2)
