@@ -32,7 +32,7 @@ SYNTH_EFFORT ?= high
 UNITS ?=
 SYNTH_SETTINGS = lags=$(LAGS) vt=$(SYNTH_VT) effort=$(SYNTH_EFFORT) units=$(UNITS) threads=$(THREADS) $(TOOL_VERSIONS)
 
-.PHONY: signoff-1.0 all synth synth-units floorplan place early early-synth bench views-rebuilt check model gate gate-fault clock-skew-fault ci signoff clean FORCE
+.PHONY: signoff-1.2 all synth synth-units floorplan place early early-synth bench views-rebuilt check model gate gate-fault clock-skew-fault ci signoff clean FORCE
 all: synth
 
 synth: $(NETLIST)
@@ -62,10 +62,7 @@ PLACED_DEF ?= $(BUILD)/flow/place/mendon.def
 include scripts/checks.mk
 include scripts/bench.mk
 include scripts/docs.mk
-# The ECO's own sub-make runs the 1.0 rules in the ECO's folders, without it.
-ifndef ECO_SUBMAKE
-include eco/done_packet.mk
-endif
+include scripts/releases.mk
 
 # SIGN-OFF
 SIGNOFF := signoff
@@ -112,15 +109,15 @@ model:
 CI_TARGETS = check model bench synth place check-floorplan check-floorplan-fault early final gate gate-fault \
              equiv xcheck xcheck-fault scan-shift scan-shift-fault slvt-share slvt-share-fault clock-skew-fault \
              sine-table sine-table-fault handover-gap-fault views views-rebuilt views-check-fault manifest-fault \
-             pin-table-fault eco-bench eco-gate eco-equiv eco-plan eco-plan-fault
+             pin-table-fault
 include scripts/ci.mk
 
-# Everything from a clean checkout to the whole sign-off runs of release 1.0
-# and of its ECO, release 1.1, with the checks of our own that they do not
-# make.
-signoff: signoff-1.0 eco-signoff
+# Everything from a clean checkout to the whole sign-off run of the main line,
+# release 1.2, with the checks of our own that it does not make, and the
+# rebuild and sign-off of releases 1.0 and 1.1 from their release commits.
+signoff: signoff-1.2 release-1.0 release-1.1
 
-signoff-1.0: final views check-floorplan xcheck scan-shift slvt-share equiv
+signoff-1.2: final views check-floorplan xcheck scan-shift slvt-share equiv
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS)
 	$(MAKE) --no-print-directory views-check manifest RUN="make signoff"
 

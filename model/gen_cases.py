@@ -111,6 +111,11 @@ class Case:
     def set_ready(self, pct):
         self.ready.append((self.cycle, pct))
 
+    def ready_pulse(self):
+        """pkt_out_ready high in this cycle alone, between stretches held low."""
+        self.ready.append((self.cycle, 100))
+        self.ready.append((self.cycle + 1, 0))
+
     # PACKETS
     def send(self, words):
         for index, word in enumerate(words):
@@ -181,7 +186,7 @@ class Case:
 
     def finish(self, lags=LAGS):
         epochs = Mendon(lags).run(self.stim, self.packets, self.ready)
-        outputs, responses, reports = case_text(epochs)
+        outputs, responses, reports, dones = case_text(epochs)
         folder = os.path.join(CASES, self.name)
         os.makedirs(folder, exist_ok=True)
 
@@ -207,18 +212,23 @@ class Case:
         dump("rsp.txt", responses)
         dump("rep.txt", reports)
         dump("ready.txt", ("%d %d" % item for item in self.ready))
-        if self.done_gaps:
-            dump("done.txt", ("%d" % slot for slot in self.done_gaps))
-        elif os.path.exists(os.path.join(folder, "done.txt")):
-            os.remove(os.path.join(folder, "done.txt"))
+        optional = (("done.txt", ["%d" % slot for slot in self.done_gaps]),
+                    ("dpk.txt", dones if any(line != "R" for line in dones) else []))
+        for name, lines in optional:
+            if lines:
+                dump(name, lines)
+            elif os.path.exists(os.path.join(folder, name)):
+                os.remove(os.path.join(folder, name))
 
         samples = sum(len(e.outputs) for e in epochs)
         delivered = [r for e in epochs for r in e.reports if r.get('delivery') in ('certain', 'maybe')]
+        sent = [d for e in epochs for d in e.dones if d['state'] == 'sent']
         size = sum(os.path.getsize(os.path.join(folder, n)) for n in os.listdir(folder))
-        print("%-10s cycles %6d  samples %6d  reports %3d (%d uncertain)  responses %3d  %5.1f MB"
+        print("%-10s cycles %6d  samples %6d  reports %3d (%d uncertain)  responses %3d  DONEs %2d (%d dropped)  %5.1f MB"
               % (self.name, len(self.stim), samples, len(delivered),
                  sum(r['delivery'] == 'maybe' for r in delivered),
-                 sum(len(e.responses) for e in epochs), size / 1e6))
+                 sum(len(e.responses) for e in epochs), len(sent),
+                 sum(d['state'] == 'dropped' for e in epochs for d in e.dones), size / 1e6))
         return epochs
 
 
@@ -510,6 +520,26 @@ def reset():
     # third epoch keeps the serving beam only
     setup()
     case.until(9100, source, gap=0.05)
+
+    # fourth epoch ends while pkt_out_ready holds its DONE back, so the reset drops it
+    case.reset(8)
+    case.registers = dict(RESET_VALUES)
+    case.run(12, source, gap=0.05)
+    case.handover(1200, True, 0)
+    case.until(1000, source, gap=0.05)
+    case.set_ready(0)
+    case.until(1500, source, gap=0.05)
+    case.reset(8)
+    case.set_ready(100)
+
+    # fifth epoch never sees the dropped DONE and takes a new HANDOVER
+    case.read(0x00, 4)
+    case.idle(40)
+    case.run(12, source, gap=0.05)
+    case.handover(1250, True, 1)
+    case.until(1600, source, gap=0.05)
+    case.read(REG_STATUS, 2)
+    case.until(1700, source, gap=0.05)
     return case.finish()
 
 
@@ -640,6 +670,10 @@ def packets():
     case.read(0x01, 1)
     case.until(6400, source, gap=0.03)
     case.read(0x01, 3)
+
+    # A HANDOVER to the weight already held ends at once. Its DONE leaves out bits 30:16.
+    case.until(6500, source, gap=0.03)
+    case.send([(OP_HANDOVER << 24) | 2, 7600, (1 << 31) | 0x2A5A0000 | 12])
     case.until(8000, source, gap=0.03)
 
     # reports at half rate, then a stop long enough to drop reports
@@ -649,14 +683,40 @@ def packets():
     case.apply(12288)
     case.until(11000, source, gap=0.03)
     case.read(REG_ACC_LOG, 1)
+    case.until(12500, source, gap=0.03)
+    case.handover(13600, False, 0)
     case.until(13000, source, gap=0.03)
     case.set_ready(0)
+
+    # The DONE of slot 13600 stands in the output register while pkt_out_ready is low (R11).
+    # One HANDOVER comes while its header waits and one after the header has left, and both
+    # are refused. Each single ready cycle takes exactly one word.
+    case.until(13850, source, gap=0.03)
+    case.handover(15200, True, 5)
+    case.until(13950, source, gap=0.03)
+    case.ready_pulse()
     case.until(14000, source, gap=0.03)
+    case.handover(15300, True, 9)
     case.configure(acc_log=8)
     case.apply(16384)
+    for slot in (14100, 14200):
+        case.until(slot, source, gap=0.03)
+        case.ready_pulse()
+    case.until(14250, source, gap=0.03)
+    case.read(0x01, 2)
+    for slot in (14300, 14350, 14400):
+        case.until(slot, source, gap=0.03)
+        case.ready_pulse()
+
+    # The next DONE waits behind the first held report, and the STATUS read after it goes
+    # ahead of it, so the read sees DONE waiting. The other held reports follow the DONE.
+    case.until(14500, source, gap=0.03)
+    case.handover(18000, True, 0)
     case.until(17000, source, gap=0.03)
     case.configure(acc_log=12)
     case.apply(20480)
+    case.until(18300, source, gap=0.03)
+    case.read(REG_STATUS, 1)
     case.until(21200, source, gap=0.03)
     case.set_ready(100)
     case.until(21400, source, gap=0.03)

@@ -16,6 +16,8 @@ READ_QUIET = 48                  # cycles after a READ with no other packet
 READ_QUIET_SLOW = 400            # the same under backpressure
 READY_MARGIN = 200               # cycles between a ready change and a report window
 RESET_MARGIN = 40                # cycles between a READ and the next reset
+LOAD_DELAY = 4                   # cycles from a free output register to the next word in it
+PULSE_GAP = 16                   # cycles between single cycles of pkt_out_ready
 
 REG_ID, REG_STATUS, REG_COUNTS, REG_SLOT = 0x00, 0x01, 0x02, 0x03
 REG_WA, REG_WB = 0x10, 0x14
@@ -23,7 +25,8 @@ REG_SHIFT, REG_DEPTH_A, REG_DEPTH_B, REG_INTERP = 0x18, 0x19, 0x1A, 0x1B
 REG_NCO_FREQ, REG_NCO_PHASE, REG_COMB_SHIFT, REG_ACC_LOG = 0x1C, 0x1D, 0x1E, 0x1F
 
 OP_WRITE, OP_READ, OP_APPLY, OP_HANDOVER = 0x01, 0x02, 0x03, 0x04
-OP_READ_RESP, OP_REPORT = 0x82, 0x90
+OP_READ_RESP, OP_REPORT, OP_DONE = 0x82, 0x90, 0x91
+VERSION = 2
 
 WRITABLE = range(0x10, 0x20)
 READABLE = set(range(0x00, 0x04)) | set(WRITABLE)
@@ -198,6 +201,26 @@ class Schedule:
         return self.values[bisect.bisect_right(self.starts, slot) - 1]
 
 
+PRIORITY = {'rsp': 0, 'done': 1, 'rep': 2}
+
+
+class Packet:
+    """One packet to the modem on its way through the output register."""
+
+    def __init__(self, kind, epoch, index, low, high, words, record):
+        self.kind = kind
+        self.epoch = epoch
+        self.rank = (PRIORITY[kind], index)
+        self.low, self.high = low, high   # cycles in which it may be queued
+        self.words = words
+        self.record = record
+        self.start = None                 # window of the header's load
+        self.load = None                  # window of the last word's load
+        self.context = None               # held stretch in which its place is exact
+        self.place = None
+        self.dropped = False
+
+
 # TIMELINE OF ONE RESET EPOCH
 
 class Epoch:
@@ -210,6 +233,7 @@ class Epoch:
         self.samples = []
         self.applies = []              # (slot, Settings)
         self.handovers = []            # (slot, target, period)
+        self.dones = []                # one for every accepted HANDOVER
         self.reads = []
         self.outputs = []
         self.reports = []
@@ -240,13 +264,36 @@ class Mendon:
         self.ready = sorted(ready)
         self.end_cycle = len(stim) + tail
         self._find_epochs()
+        packets = list(packets)
+
+        # Reports depend on the APPLYs alone. A first parse finds them, and the second judges
+        # every HANDOVER against the DONE packets that the port holds behind those reports.
+        self.port_model = False
         self._parse_packets(packets)
         for epoch in self.epochs:
-            self._datapath(epoch)
+            self._paths(epoch)
         self._report_fifo()
+        first_applies = [self._apply_list(epoch) for epoch in self.epochs]
+
+        self.port_model = True
         for epoch in self.epochs:
+            epoch.applies, epoch.handovers, epoch.dones, epoch.reads = [], [], [], []
+        self._parse_packets(packets)
+        if first_applies != [self._apply_list(epoch) for epoch in self.epochs]:
+            raise ValueError("the APPLYs differ between the two parses")
+
+        self._walk_port()
+        self._check_locks()
+        self._check_held_reads()
+        for epoch in self.epochs:
+            self._combine(epoch)
+            self._finish_dones(epoch)
             self._finish_reads(epoch)
         return self.epochs
+
+    @staticmethod
+    def _apply_list(epoch):
+        return [(slot, vars(settings)) for slot, settings in epoch.applies]
 
     # RESETS AND SLOTS
     def _find_epochs(self):
@@ -308,6 +355,7 @@ class Mendon:
                 block_start = index
 
         self.accepted = []
+        self.locks = []                 # (cycle, DONE, lock) of every judged HANDOVER
         pointer = 0
         previous_accept = -1
         self._control_reset(None)
@@ -344,9 +392,11 @@ class Mendon:
         self.parser = None
         self.apply_busy = None          # (first cycle, earliest end, latest end)
         self.handover_busy = None
+        self.last_done = None
         self.weight_target = 0
         self.last_read = None
         self.last_read_length = 0
+        self.last_read_held = False
         if cycle is not None:
             for epoch in self.epochs:
                 if epoch.end_edge == cycle:
@@ -368,7 +418,7 @@ class Mendon:
         # A READ may follow a READ at once, because the second one only waits for the
         # first response. Any other word must wait until the responses have been built.
         reading = self.parser is None and word >> 24 == OP_READ
-        if self.last_read is not None and not reading:
+        if self.last_read is not None and not reading and not self.last_read_held:
             quiet = READ_QUIET if self._ready_pct(cycle) == 100 else READ_QUIET_SLOW
             if cycle - self.last_read < quiet:
                 raise AmbiguousTiming("word at cycle %d follows a READ at %d" % (cycle, self.last_read))
@@ -503,7 +553,17 @@ class Mendon:
         self.apply_busy = (cycle,) + self._end_window(epoch, slot)
 
     def _handover(self, epoch, cycle, slot, control):
-        busy = self._busy_state(self.handover_busy, cycle, "HANDOVER during a HANDOVER")
+        if self.port_model:
+            lock = self._handover_lock()
+            busy = self._busy_state(lock, cycle, "HANDOVER while a handover or its DONE is busy")
+            if lock is not None:
+                self.locks.append((cycle, self.last_done, busy))
+        else:
+            # The first parse is only there for the APPLYs.
+            try:
+                busy = self._busy_state(self.handover_busy, cycle, "")
+            except AmbiguousTiming:
+                busy = True
         late = self._late(epoch, cycle, slot)
         if busy or late:
             self._count_refused()
@@ -517,6 +577,27 @@ class Mendon:
         else:
             self.handover_busy = (cycle,) + self._end_window(epoch, slot + (steps - 1) * (period + 1))
         self.weight_target = target
+        self.last_done = {
+            'cycle': cycle,
+            'words': [(OP_DONE << 24) | 2, slot & MASK32, control & 0x8000FFFF],
+            'pulse': self.handover_busy[1:],
+            'state': None,
+            'load': None,
+            'order': None,
+        }
+        epoch.dones.append(self.last_done)
+
+    def _handover_lock(self):
+        """The window in which a HANDOVER stops being refused: the last word of the DONE loaded."""
+        done = self.last_done
+        if done is None:
+            return None
+        if done['pulse'][0] == math.inf:
+            return (done['cycle'], math.inf, math.inf)
+        self._walk_port()
+        if done['load'] is None:
+            raise AmbiguousTiming("DONE of slot %d never loaded" % done['words'][1])
+        return (done['cycle'],) + done['load']
 
     def _read(self, epoch, cycle, address, length):
         if self.last_read is not None:
@@ -524,12 +605,19 @@ class Mendon:
         self.last_read = cycle
         self.last_read_length = length
         pct = self._ready_pct(cycle)
-        if pct < 25:
+
+        # A READ while pkt_out_ready is held low waits for the port walk to place its response.
+        held = pct == 0
+        if 0 < pct < 25:
             raise AmbiguousTiming("READ at cycle %d while pkt_out_ready is %d%%" % (cycle, pct))
+        self.last_read_held = held
         quiet = READ_QUIET if pct == 100 else READ_QUIET_SLOW
         epoch.reads.append({
             'cycle': cycle,
             'quiet': quiet,
+            'held': held,
+            'to': None if held else cycle + quiet,
+            'done': self.last_done,
             'address': address,
             'length': length,
             'shadow': dict(self.shadow),
@@ -540,12 +628,12 @@ class Mendon:
         })
 
     # DATAPATH
-    def _datapath(self, epoch):
+    def _paths(self, epoch):
         slots = len(epoch.samples)
         settings = Schedule(Settings(RESET_VALUES))
         for slot, value in sorted(epoch.applies, key=lambda item: item[0]):
             settings.add(slot, value)
-        self.settings = settings
+        epoch.settings = settings
 
         # beamformer
         beam_a, beam_b = [], []
@@ -553,21 +641,6 @@ class Mendon:
             s = settings.at(n)
             beam_a.append(beamform(x, s.weights_a, s.shift_a))
             beam_b.append(beamform(x, s.weights_b, s.shift_b))
-
-        # crossfade weight
-        fades = []
-        w0 = 0
-        for start, target, period in sorted(epoch.handovers):
-            fades.append((start, w0, target, period))
-            w0 = target
-
-        def wb_at(slot):
-            value = 0
-            for start, first, target, period in fades:
-                if slot >= start:
-                    value = crossfade(first, target, period, start, slot)
-            return value
-        epoch.wb_at = wb_at
 
         # buffers, interpolator and rotator
         a_path, b_path = {}, {}
@@ -586,13 +659,31 @@ class Mendon:
             b_path[s] = rotate(u, theta)
         epoch.a_path, epoch.b_path = a_path, b_path
 
-        # combiner
-        # The last slot waits for the next sample's tap, so it can never leave.
-        for s in range(FILL, slots - 1):
-            epoch.outputs.append(combine(a_path[s], b_path[s], wb_at(s), settings.at(s).comb_shift))
-
         # correlator
         self._correlate(epoch, settings)
+
+    def _combine(self, epoch):
+        settings = epoch.settings
+
+        # crossfade weight
+        fades = []
+        w0 = 0
+        for start, target, period in sorted(epoch.handovers):
+            fades.append((start, w0, target, period))
+            w0 = target
+
+        def wb_at(slot):
+            value = 0
+            for start, first, target, period in fades:
+                if slot >= start:
+                    value = crossfade(first, target, period, start, slot)
+            return value
+        epoch.wb_at = wb_at
+
+        # The last slot waits for the next sample's tap, so it can never leave.
+        epoch.outputs = []
+        for s in range(FILL, len(epoch.samples) - 1):
+            epoch.outputs.append(combine(epoch.a_path[s], epoch.b_path[s], wb_at(s), settings.at(s).comb_shift))
 
     def _accumulation_starts(self, epoch, settings):
         slots = len(epoch.samples)
@@ -707,34 +798,292 @@ class Mendon:
                                           if r['delivery'] in ('certain', 'maybe')][-1]:
                 raise AmbiguousTiming("an uncertain report is not the last of epoch %d" % epoch.index)
 
-    def _dropped_at(self, epoch, cycle, quiet):
+    def _dropped_at(self, epoch, cycle, to):
         count = 0
         for owner, low, high in self.dropped_events:
             if owner is not epoch:
                 continue
             if high < cycle:
                 count += 1
-            elif low <= cycle + quiet:
+            elif low <= to:
                 raise AmbiguousTiming("READ at %d near a dropped report" % cycle)
         return min(255, count)
+
+    # PACKETS TO THE MODEM
+    # Packets are sent whole, and between packets a read response goes first, then a DONE,
+    # then the oldest report. While pkt_out_ready is high most of the time, a packet's load is
+    # bounded by margins. While it is held low, and in single cycles of it, the walk follows
+    # the output register word by word, and is certain of the order.
+    def _port_packets(self):
+        packets = []
+        for epoch in self.epochs:
+            for index, report in enumerate(epoch.reports):
+                if report.get('delivery') in ('certain', 'maybe'):
+                    low, high = self._report_window(epoch, report)
+                    packets.append(Packet('rep', epoch, index, low + 1, high + 1, 5, report))
+            for index, read in enumerate(epoch.reads):
+                packets.append(Packet('rsp', epoch, index, read['cycle'] + 1, read['cycle'] + LOAD_DELAY,
+                                      read['length'] + 1, read))
+            for index, done in enumerate(epoch.dones):
+                low, high = done['pulse']
+                if low == math.inf:
+                    continue
+                if high == math.inf:
+                    raise AmbiguousTiming("handover of slot %d may end with the run" % done['words'][1])
+                packets.append(Packet('done', epoch, index, low + 1, high + 2, 3, done))
+        packets.sort(key=lambda p: (p.low, p.rank))
+        return packets
+
+    def _segments(self):
+        resets = {epoch.end_edge for epoch in self.epochs if epoch.end_edge < self.end_cycle}
+        cuts = {0, self.end_cycle} | resets
+        cuts |= {start for start, _ in self.ready if 0 < start < self.end_cycle}
+        cuts = sorted(cuts)
+        segments = []
+        for start, end in zip(cuts, cuts[1:]):
+            pct = self._ready_pct(start)
+            if segments and segments[-1][2] == pct and start not in resets:
+                segments[-1] = (segments[-1][0], end, pct)
+            else:
+                segments.append((start, end, pct))
+        return segments, resets
+
+    @staticmethod
+    def _factor(pct):
+        return 2 if pct == 100 else 800 // pct
+
+    @staticmethod
+    def _drain_window(start, position, factor):
+        return (start + position - 1, start + factor * position + 8)
+
+    def _walk_port(self):
+        packets = self._port_packets()
+        segments, resets = self._segments()
+        mode = 'free'                   # free, held (exact) or blind (held, contents unknown)
+        busy_until = drain_end = -1
+        register, taken, queue, blind = None, 0, [], []
+        context, places = 0, 0
+        last_pulse = -PULSE_GAP
+        pointer = 0
+
+        def place(packet):
+            nonlocal places
+            packet.context, packet.place = context, places
+            places += 1
+
+        def go_blind(reason, packet=None):
+            nonlocal mode, register, queue
+            for waiting in ([register] if register else []) + queue + ([packet] if packet else []):
+                if waiting.kind != 'rep':
+                    raise AmbiguousTiming(reason)
+                waiting.context = waiting.place = None
+                blind.append(waiting)
+            register, queue = None, []
+            mode = 'blind'
+
+        for number, (start, end, pct) in enumerate(segments):
+            if start in resets:
+                for waiting in ([register] if register else []) + queue + blind:
+                    if waiting.kind != 'done':
+                        raise AmbiguousTiming("%s held at the reset at %d" % (waiting.kind, start))
+                    waiting.dropped = True
+                register, taken, queue, blind = None, 0, [], []
+                mode, busy_until, drain_end = 'free', -1, -1
+
+            arrivals = []
+            while pointer < len(packets) and packets[pointer].low < end:
+                arrivals.append(packets[pointer])
+                pointer += 1
+            pulse = (pct == 100 and end - start == 1 and 0 < number < len(segments) - 1
+                     and segments[number - 1][2] == 0 and segments[number + 1][2] == 0)
+
+            # pkt_out_ready held low
+            if pct == 0:
+                if mode == 'free':
+                    context, places = context + 1, 0
+                    mode = 'held'
+                    if busy_until >= start - 8:
+                        go_blind("the port may be busy when pkt_out_ready falls at %d" % start)
+                for k, packet in enumerate(arrivals):
+                    if mode == 'blind':
+                        go_blind("%s at %d reaches a port in an unknown state" % (packet.kind, packet.low), packet)
+                        continue
+                    if packet.high >= end - 8:
+                        go_blind("%s at %d too near cycle %d" % (packet.kind, packet.low, end), packet)
+                        continue
+                    if register is not None:
+                        queue.append(packet)
+                        continue
+                    rival = next((other for other in arrivals[k + 1:]
+                                  if not (other.kind == packet.kind == 'rep')), None)
+                    if rival is not None and rival.low <= packet.high + 2:
+                        go_blind("%s and %s may reach an idle port together at %d"
+                                 % (packet.kind, rival.kind, packet.low), packet)
+                        continue
+                    register, taken = packet, 0
+                    packet.start = (packet.low, packet.high + LOAD_DELAY)
+                    place(packet)
+                continue
+
+            # a single cycle of pkt_out_ready takes the standing word
+            if pulse:
+                for packet in arrivals:
+                    go_blind("%s arrives in the single ready cycle %d" % (packet.kind, start), packet)
+                if start - last_pulse < PULSE_GAP:
+                    go_blind("single ready cycles %d and %d too close" % (last_pulse, start))
+                last_pulse = start
+                if mode != 'held' or register is None:
+                    continue
+                if register.kind == 'rep':
+                    go_blind("a report word leaves in the single ready cycle %d" % start)
+                    continue
+                taken += 1
+                if taken == register.words:
+                    register = None
+                    if queue:
+                        queue.sort(key=lambda waiting: waiting.rank)
+                        register, taken = queue.pop(0), 0
+                        register.start = (start, start + LOAD_DELAY)
+                        place(register)
+                if register is not None and taken == register.words - 1 and register.load is None:
+                    register.load = (start, start + LOAD_DELAY)
+                continue
+
+            # pkt_out_ready high: the backlog leaves in order, then packets flow
+            factor = self._factor(pct)
+            drained = mode
+            if mode == 'held':
+                position = 0
+                for packet in ([register] if register else []) + sorted(queue, key=lambda q: q.rank):
+                    first = position - (taken if packet is register else 0)
+                    last = first + packet.words - 1
+                    if packet is not register:
+                        packet.start = self._drain_window(start, first, factor)
+                        place(packet)
+                    if packet.load is None:
+                        packet.load = self._drain_window(start, last, factor)
+                    position = last + 1
+                if position:
+                    busy_until = drain_end = start + factor * position + 16
+            elif mode == 'blind' and blind:
+                busy_until = drain_end = start + factor * 5 * len(blind) + 16
+                for packet in blind:
+                    packet.start = (packet.low, busy_until)
+                    packet.load = (packet.low + packet.words - 1, busy_until)
+            if drain_end < start:
+                drained = 'free'
+            register, taken, queue, blind = None, 0, [], []
+            mode = 'free'
+            following = segments[number + 1][2] if number + 1 < len(segments) else None
+
+            for packet in arrivals:
+                if drained != 'free' and packet.low <= drain_end + LOAD_DELAY:
+                    if packet.kind != 'rep':
+                        raise AmbiguousTiming("%s at %d while the port drains" % (packet.kind, packet.low))
+                    if drained == 'held':
+                        place(packet)
+                near = sum(other.words for other in packets
+                           if other is not packet and other.epoch is packet.epoch
+                           and other.low <= packet.high and other.high + 128 >= packet.low)
+                wait = factor * (packet.words + near) + 16 + max(0, drain_end - packet.low)
+                packet.start = (packet.low, packet.high + wait)
+                packet.load = (packet.low + packet.words - 1, packet.high + wait)
+                busy_until = max(busy_until, packet.load[1])
+                if packet.kind != 'rep' and packet.load[1] >= end - 8 and end < self.end_cycle \
+                        and (end in resets or following != pct):
+                    raise AmbiguousTiming("%s at %d may still be on the port at %d" % (packet.kind, packet.low, end))
+
+        for waiting in ([register] if register else []) + queue + blind:
+            if waiting.kind != 'rep':
+                raise AmbiguousTiming("%s still held at the end of the run" % waiting.kind)
+
+        # results
+        for epoch in self.epochs:
+            for done in epoch.dones:
+                done['state'] = 'none' if done['pulse'][0] == math.inf else None
+        for packet in packets:
+            if packet.kind == 'done':
+                done = packet.record
+                done['packet'] = packet
+                if packet.dropped:
+                    done['state'] = 'dropped'
+                    done['load'] = (packet.epoch.end_edge, packet.epoch.end_edge)
+                else:
+                    if packet.load[1] + 16 >= packet.epoch.end_edge:
+                        raise AmbiguousTiming("DONE at %d may be cut by the end of its epoch" % packet.low)
+                    done['state'] = 'sent'
+                    done['load'] = packet.load
+            elif packet.kind == 'rsp':
+                packet.record['packet'] = packet
+                if packet.record['held']:
+                    if packet.load is None:
+                        raise AmbiguousTiming("held READ at %d never answered" % packet.record['cycle'])
+                    packet.record['to'] = packet.load[1]
+        self.port_packets = packets
+
+    def _finish_dones(self, epoch):
+        packets = [p for p in self.port_packets if p.epoch is epoch and not p.dropped and p.kind != 'done']
+        for done in epoch.dones:
+            if done['state'] != 'sent':
+                continue
+            packet = done['packet']
+            counts = {'rsp': [0, 0], 'rep': [0, 0]}
+            for other in packets:
+                started = other.start[1] if other.start else math.inf
+                if other.context is not None and other.context == packet.context:
+                    before = other.place < packet.place
+                    after = not before
+                elif other.kind == 'rsp':
+                    before = other.high < packet.low or started < packet.low
+                    after = other.low > packet.start[1]
+                else:
+                    before = started < packet.low
+                    after = other.low > packet.high
+                if other.kind == 'rep' and other.record['delivery'] == 'maybe':
+                    before = False
+                counts[other.kind][1] += int(not after)
+                counts[other.kind][0] += int(before)
+            done['order'] = counts['rsp'] + counts['rep']
+
+    def _check_locks(self):
+        for cycle, done, busy in self.locks:
+            if done['pulse'][0] == math.inf:
+                lock = (done['cycle'], math.inf, math.inf)
+            else:
+                lock = (done['cycle'],) + done['load']
+            if self._busy_state(lock, cycle, "HANDOVER near the end of a DONE") != busy:
+                raise AmbiguousTiming("HANDOVER at %d judged on an earlier walk of the port" % cycle)
+
+    def _check_held_reads(self):
+        # A held READ keeps pkt_in_ready low until its response is loaded, so the parser's
+        # cycles hold only for words offered after that.
+        cycles = [cycle for cycle, _, _ in self.accepted]
+        for epoch in self.epochs:
+            for read in epoch.reads:
+                if not read['held']:
+                    continue
+                later = bisect.bisect_right(cycles, read['cycle'])
+                if later < len(cycles) and cycles[later] <= read['to'] + 8:
+                    raise AmbiguousTiming("word at %d offered while the READ at %d waits"
+                                          % (cycles[later], read['cycle']))
 
     # READ RESPONSES
     def _finish_reads(self, epoch):
         for read in epoch.reads:
-            cycle, quiet = read['cycle'], read['quiet']
+            cycle, to = read['cycle'], read['to']
             words = [((OP_READ_RESP << 24) | (read['address'] << 16) | read['length'], MASK32)]
             for address in range(read['address'], read['address'] + read['length']):
                 if address == REG_ID:
-                    words.append((0x4D480100 | self.lags, MASK32))
+                    words.append((0x4D480000 | VERSION << 8 | self.lags, MASK32))
                 elif address == REG_STATUS:
                     words.append(self._status(epoch, read))
                 elif address == REG_COUNTS:
-                    dropped = self._dropped_at(epoch, cycle, quiet)
+                    dropped = self._dropped_at(epoch, cycle, to)
                     value = read['malformed'] | read['refused'] << 8 | dropped << 16
                     words.append((value, MASK32))
                 elif address == REG_SLOT:
                     low = epoch.slots_before(cycle - 4)
-                    high = epoch.slots_before(cycle + quiet)
+                    high = epoch.slots_before(to)
                     mask = MASK32
                     while (low & mask) != (high & mask):
                         mask = (mask << 1) & MASK32
@@ -744,28 +1093,41 @@ class Mendon:
             epoch.responses.append(words)
 
     def _status(self, epoch, read):
-        cycle, quiet = read['cycle'], read['quiet']
+        cycle, to = read['cycle'], read['to']
         value, mask = 0, MASK32
 
         def bit_of(busy):
             if busy is None:
                 return 0
             first, end_low, end_high = busy
-            if cycle + quiet < end_low:
+            if to < end_low:
                 return 1
             if cycle - 4 > end_high:
                 return 0
             return None
 
-        for position, busy in ((0, read['apply_busy']), (1, read['handover_busy'])):
-            bit = bit_of(busy)
+        # DONE waiting rises in the cycle after the pulse and falls with the last word loaded.
+        done = read['done']
+        waiting = 0
+        if done is not None and done['state'] != 'none':
+            (pulse_low, pulse_high), (load_low, load_high) = done['pulse'], done['load']
+            response, packet = read['packet'], done.get('packet')
+            ahead = (packet is not None and response.context is not None and response.context == packet.context
+                     and response.place < packet.place)
+            if cycle - 4 > pulse_high + 1 and (to < load_low or ahead):
+                waiting = 1
+            elif not (to < pulse_low or cycle - 4 > load_high + 1):
+                waiting = None
+
+        bits = ((0, bit_of(read['apply_busy'])), (1, bit_of(read['handover_busy'])), (3, waiting))
+        for position, bit in bits:
             if bit is None:
                 mask &= ~(1 << position)
             else:
                 value |= bit << position
 
         low = epoch.slots_before(cycle - 4)
-        high = epoch.slots_before(cycle + quiet)
+        high = epoch.slots_before(to)
         if low >= FILL:
             value |= 4
         elif high >= FILL:
@@ -801,11 +1163,17 @@ def packet_lines(words):
             for i, (word, mask) in enumerate(words)]
 
 
+def done_lines(done):
+    lines = packet_lines([(word, MASK32) for word in done['words']])
+    lines[0] += " %x %x %x %x" % tuple(done['order'])
+    return lines
+
+
 def case_text(epochs):
-    outputs, responses, reports = [], [], []
+    outputs, responses, reports, dones = [], [], [], []
     for number, epoch in enumerate(epochs):
         if number:
-            for lines in (outputs, responses, reports):
+            for lines in (outputs, responses, reports, dones):
                 lines.append("R")
         outputs.extend("%03x %03x" % (i & 0x3FF, q & 0x3FF) for i, q in epoch.outputs)
         for words in epoch.responses:
@@ -813,4 +1181,7 @@ def case_text(epochs):
         for report in epoch.reports:
             if report.get('delivery') in ('certain', 'maybe'):
                 reports.extend(packet_lines(report_words(report)))
-    return outputs, responses, reports
+        for done in epoch.dones:
+            if done['state'] == 'sent':
+                dones.extend(done_lines(done))
+    return outputs, responses, reports, dones

@@ -2,8 +2,9 @@ import math
 
 import pytest
 
-from mendon_model import (COEFFICIENTS, SINE_TABLE, beamform, combine, cordic, crossfade,
-                          interpolate, rnd, rotate, sat, sin_cos)
+from mendon_model import (COEFFICIENTS, OP_HANDOVER, OP_READ, SINE_TABLE, AmbiguousTiming, Mendon,
+                          beamform, case_text, combine, cordic, crossfade, interpolate, rnd, rotate, sat,
+                          sin_cos)
 
 TABLE = (
     (0, 256, 0, 0), (-5, 247, 16, -3), (-9, 236, 34, -5), (-12, 224, 52, -8),
@@ -150,3 +151,95 @@ def test_crossfade_back_and_no_change():
     assert crossfade(128, 0, 0, 50, 50) == 127
     assert crossfade(128, 0, 0, 50, 177) == 0
     assert crossfade(128, 128, 0, 50, 60) == 128
+
+
+# DONE PACKETS
+# Every cycle is enabled, so slot n is presented at cycle n + 10, and a fade that ends at slot s
+# gives its done pulse near cycle s + 30.
+
+def enabled(cycles):
+    return [(0, 0) + (0,) * 8] * 8 + [(1, 1) + (0,) * 8] * cycles
+
+
+def handover_words(cycle, slot, to_b, period, junk=0):
+    return [('W', cycle, OP_HANDOVER << 24 | 2, 0), ('W', cycle, slot, 0),
+            ('W', cycle, int(to_b) << 31 | junk | period, 1)]
+
+
+def read_words(cycle, address, length):
+    return [('W', cycle, OP_READ << 24 | address << 16 | length, 1)]
+
+
+def test_done_echoes_the_handover():
+    packets = handover_words(20, 1200, True, 0, junk=0x3C3C0000)
+    epoch = Mendon().run(enabled(2000), packets)[0]
+    done, = epoch.dones
+    assert done['state'] == 'sent'
+    assert done['words'] == [0x91000002, 1200, 0x80000000]
+    assert done['order'] == [0, 0, 0, 0]
+    dones = case_text([epoch])[3]
+    assert dones == ["91000002 ffffffff 0 0 0 0 0", "000004b0 ffffffff 0", "80000000 ffffffff 1"]
+
+
+def test_handover_to_the_current_weight_gives_a_done():
+    epoch = Mendon().run(enabled(2000), handover_words(20, 1200, False, 7))[0]
+    done, = epoch.dones
+    assert done['state'] == 'sent'
+    assert done['words'] == [0x91000002, 1200, 7]
+    # it may end anywhere from its acceptance to its slot at the combiner
+    assert done['pulse'][0] < 40 and done['pulse'][1] > 1200
+
+
+def test_id_reads_version_2():
+    epoch = Mendon().run(enabled(200), read_words(20, 0x00, 1))[0]
+    assert epoch.responses[0][1] == (0x4D480248, 0xFFFFFFFF)
+
+
+def test_handover_refused_until_the_last_done_word_is_loaded():
+    # ready low from 1000 to 1600 holds the DONE of slot 1200 in the output register
+    packets = (handover_words(20, 1200, True, 0) + handover_words(1450, 2700, False, 0)
+               + handover_words(1700, 2900, False, 0) + read_words(1800, 0x02, 1))
+    epoch = Mendon().run(enabled(3200), packets, ready=[(0, 100), (1000, 0), (1600, 100)])[0]
+    assert [d['words'][1] for d in epoch.dones] == [1200, 2900]
+    first = epoch.dones[0]
+    assert first['pulse'][1] < 1450 < first['load'][0] and first['load'][0] >= 1600
+    assert epoch.responses[0][1] == (1 << 8, 0xFFFFFFFF)
+
+
+def test_handover_near_the_done_load_is_ambiguous():
+    packets = handover_words(20, 1200, True, 0) + handover_words(1360, 2700, False, 0)
+    with pytest.raises(AmbiguousTiming):
+        Mendon().run(enabled(3000), packets)
+
+
+def test_started_done_goes_ahead_of_a_later_read():
+    packets = handover_words(20, 1200, True, 0) + read_words(1450, 0x01, 1)
+    epoch = Mendon().run(enabled(2000), packets, ready=[(0, 100), (1000, 0), (1600, 100)])[0]
+    done, = epoch.dones
+    assert done['order'] == [0, 0, 0, 0]
+    # the read spans the load of the DONE's last word, so DONE waiting is left open
+    assert epoch.responses[0][1][1] & 0x8 == 0
+
+
+def test_reset_drops_a_waiting_done():
+    stim = enabled(1500) + enabled(600)
+    packets = handover_words(20, 1200, True, 0)
+    epochs = Mendon().run(stim, packets, ready=[(0, 100), (1000, 0), (1560, 100)])
+    assert epochs[0].dones[0]['state'] == 'dropped'
+    assert case_text(epochs)[3] == ["R"]
+
+
+def test_done_goes_after_the_started_report_and_before_waiting_ones():
+    # The reports of the accumulations at 12288 and 16384 wait with ready low. The first
+    # already stands in the output register when the fade of slot 20700 ends, and a READ
+    # after the pulse goes ahead of the DONE.
+    stim = enabled(21300)
+    packets = handover_words(20, 20700, True, 0) + read_words(20950, 0x01, 1)
+    epoch = Mendon(lags=20).run(stim, packets, ready=[(0, 100), (14000, 0), (21120, 100)])[0]
+    done, = epoch.dones
+    assert [r['delivery'] for r in epoch.reports[:2]] == ['certain', 'certain']
+    assert done['order'] == [1, 1, 1, 1]
+    status, mask = epoch.responses[0][1]
+    # DONE waiting, handover busy gone, wb at 128
+    assert mask & 0xFF0A == 0xFF0A
+    assert status & 0xFF0A == 0x8008

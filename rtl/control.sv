@@ -21,7 +21,8 @@ module control #(parameter int LAGS = 64) (
   localparam logic [7:0] OP_HANDOVER = 8'h04;
   localparam logic [7:0] OP_READ_RESP = 8'h82;
   localparam logic [7:0] OP_REPORT = 8'h90;
-  localparam logic [7:0] VERSION = 8'd1;
+  localparam logic [7:0] OP_DONE = 8'h91;
+  localparam logic [7:0] VERSION = 8'd2;
   localparam int FILL = 8320;
   localparam int DEPTH_MAX = 8160;
   localparam int LATE_LIMIT = 64;
@@ -40,7 +41,8 @@ module control #(parameter int LAGS = 64) (
   typedef enum logic [1:0] {
     SEND_IDLE,
     SEND_RESPONSE,
-    SEND_REPORT
+    SEND_REPORT,
+    SEND_DONE
   } send_state_t;
 
   typedef struct packed {
@@ -102,6 +104,8 @@ module control #(parameter int LAGS = 64) (
   logic handover_pending;
   logic [31:0] handover_slot;
   logic handover_busy;
+  logic done_waiting;                     // DONE queued or being sent
+  logic done_sent;
 
   logic [7:0] header_opcode;
   logic [7:0] header_address;
@@ -256,7 +260,9 @@ module control #(parameter int LAGS = 64) (
 
   assign apply_refused = update_busy || command_slot[1:0] != 2'd0 || command_late
                          || (acc_log != acc_log_in_force && !is_aligned(command_slot[11:0], acc_log));
-  assign handover_refused = handover_busy || command_late;
+  // The DONE echoes the slot, direction and period registers, so no HANDOVER may
+  // overwrite them until its last word has been loaded.
+  assign handover_refused = handover_busy || done_waiting || command_late;
 
   // PARSER
   always_comb begin
@@ -453,6 +459,19 @@ module control #(parameter int LAGS = 64) (
     end
   end
 
+  // DONE PACKET
+  assign done_sent = out_load && send_state == SEND_DONE && send_index[1];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      done_waiting <= 1'b0;
+    end else if (ho_done) begin
+      done_waiting <= 1'b1;
+    end else if (done_sent) begin
+      done_waiting <= 1'b0;
+    end
+  end
+
   // COUNTS
   // The parser events are counted one cycle late, which keeps the header decode
   // off the counter adders.
@@ -575,7 +594,7 @@ module control #(parameter int LAGS = 64) (
   always_comb begin
     case (read_address)
       5'h00: read_data = {16'h4D48, VERSION, 8'(LAGS)};
-      5'h01: read_data = {16'd0, wb, 5'd0, filled, handover_busy, update_busy};
+      5'h01: read_data = {16'd0, wb, 4'd0, done_waiting, filled, handover_busy, update_busy};
       5'h02: read_data = {8'd0, dropped_count, refused_count, malformed_count};
       5'h03: read_data = slot;
       5'h10, 5'h11, 5'h12, 5'h13: read_data = {16'd0, wa_q[read_address[1:0]], wa_i[read_address[1:0]]};
@@ -612,6 +631,14 @@ module control #(parameter int LAGS = 64) (
         end
       end
 
+      SEND_DONE: begin
+        next_data = send_index[1] ? {ho_dir, 15'd0, ho_period} : handover_slot;
+        next_last = send_index[1];
+        if (send_index[1]) begin
+          send_state_next = SEND_IDLE;
+        end
+      end
+
       SEND_REPORT: begin
         case (send_index[2:0])
           3'd1: next_data = report_head.slot;
@@ -630,6 +657,9 @@ module control #(parameter int LAGS = 64) (
         if (parse_state == PARSE_READ) begin
           next_data = {OP_READ_RESP, 3'd0, response_address, 11'd0, response_length};
           send_state_next = SEND_RESPONSE;
+        end else if (done_waiting) begin
+          next_data = {OP_DONE, 8'd0, 16'd2};
+          send_state_next = SEND_DONE;
         end else if (report_count != 3'd0) begin
           next_data = {OP_REPORT, 8'd0, 16'd4};
           send_state_next = SEND_REPORT;

@@ -16,9 +16,9 @@ CI_LOGS  := $(BUILD)/ci_logs
 CI_SHARES = flow=2 bench=3 early=3
 
 CI_LANE.flow  = synth floorplan pdn place-db cts-db route eco final-skew gds final-endpoints final gate \
-                equiv scan-shift scan-shift-fault eco-route eco-gate eco-equiv
-CI_LANE.bench = bench cts clock-skew-fault slvt-share slvt-share-fault eco-bench
-CI_LANE.early = check model eco-src eco-synth eco-plan eco-plan-fault sine-table sine-table-fault xcheck xcheck-fault handover-gap-fault \
+                equiv scan-shift scan-shift-fault
+CI_LANE.bench = bench cts clock-skew-fault slvt-share slvt-share-fault
+CI_LANE.early = check model sine-table sine-table-fault xcheck xcheck-fault handover-gap-fault \
                 equiv-stages place \
                 check-floorplan check-floorplan-fault gate-fault early views views-rebuilt views-check-fault \
                 manifest-fault pin-table-fault
@@ -34,7 +34,6 @@ CI_GOAL.eco             = $(FLOW_OUT)/final/final.odb
 CI_GOAL.final-skew      = $(FLOW_OUT)/final/clock_skew.rpt
 CI_GOAL.final-endpoints = $(FLOW_OUT)/final/endpoint_slack.rpt
 CI_GOAL.equiv-stages    = $(EQUIV_STAGES)/done
-CI_GOAL.eco-route       = $(ECO_FLOW)/route/route.odb
 
 # ORDER
 # A step must come after every step that builds a prerequisite of its goal,
@@ -55,10 +54,6 @@ ci-equiv: ci-equiv-stages ci-eco
 ci-scan-shift ci-scan-shift-fault ci-slvt-share ci-slvt-share-fault: ci-eco
 ci-views: ci-final
 ci-pin-table-fault: ci-eco
-ci-eco-route: ci-eco
-ci-eco-synth ci-eco-bench: ci-eco-src
-ci-eco-equiv: ci-eco-gate ci-eco-synth
-ci-eco-plan ci-eco-plan-fault: ci-synth ci-eco-synth
 
 ci_chain = $(if $(word 2,$(1)),$(eval ci-$(word 2,$(1)): ci-$(word 1,$(1)))$(call ci_chain,$(wordlist 2,$(words $(1)),$(1))))
 $(foreach lane,$(CI_LANES),$(call ci_chain,$(CI_LANE.$(lane))))

@@ -73,6 +73,9 @@ top_supply_layer = "M9"
 [power]
 corner = "SS"
 macro_mw.fakeram_256x64 = 3.0
+# The whole sustained workload run gives the activity for power.
+workload = "test=workload"
+from_ns = 0
 
 [[goal]]
 figure = "bench_samples_per_enable"

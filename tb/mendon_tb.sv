@@ -1,5 +1,9 @@
 `timescale 1ns/1ps
 
+`ifndef CASE_DIR
+`define CASE_DIR "tests/cases/"
+`endif
+
 module mendon_tb;
 
   localparam int FILL          = 8320;
@@ -11,6 +15,8 @@ module mendon_tb;
   localparam int COMBINER_LEAD = 20;   // slots presented after slot s when the combiner takes s
   localparam int RSP           = 0;
   localparam int REP           = 1;
+  localparam int DNE           = 2;
+  localparam int STREAMS       = 3;
 
   // DUT PORTS
   logic        clk = 1'b0;
@@ -79,6 +85,13 @@ module mendon_tb;
     logic        last;
   } offer_t;
 
+  // Read responses and reports of the same epoch that may go ahead of a DONE packet.
+  typedef struct packed {
+    logic        given;
+    logic [15:0] rsp_min, rsp_max;
+    logic [15:0] rep_min, rep_max;
+  } order_t;
+
   stim_t       stim[$];
   offer_t      offers[$];
   int          abandon_cycle[$];
@@ -86,9 +99,10 @@ module mendon_tb;
   int          abandon_to[$];            // first word after the A line
   logic [9:0]  expected_i[$], expected_q[$];
   int          sample_epoch_end[$];
-  logic [31:0] stream_word[2][$], stream_mask[2][$];
-  logic        stream_last[2][$];
-  int          stream_epoch_end[2][$];
+  logic [31:0] stream_word[STREAMS][$], stream_mask[STREAMS][$];
+  logic        stream_last[STREAMS][$];
+  int          stream_epoch_end[STREAMS][$];
+  order_t      done_order[$];            // one per word of dpk.txt, given on the headers
   int          ready_from[$], ready_pct[$];
   int          done_slot[$];
   int          stim_epochs = 1;
@@ -124,9 +138,10 @@ module mendon_tb;
   int          words_in = 0;
   int          words_in_reset = 0;
 
-  int          stream_next[2] = '{0, 0};
-  int          stream_epoch_start[2] = '{0, 0};
-  int          stream_packets[2] = '{0, 0};
+  int          stream_next[STREAMS] = '{0, 0, 0};
+  int          stream_epoch_start[STREAMS] = '{0, 0, 0};
+  int          stream_packets[STREAMS] = '{0, 0, 0};
+  int          epoch_packets[STREAMS] = '{0, 0, 0};
   int          out_stream = -1;          // stream of the packet being received, -1 none
   bit          out_in_packet = 0;
   int          out_word_index = 0;
@@ -171,11 +186,15 @@ module mendon_tb;
   endtask
 
   function automatic string stream_name(int stream);
-    return stream == REP ? string'("report") : string'("read response");
+    case (stream)
+      REP:     return "report";
+      DNE:     return "DONE";
+      default: return "read response";
+    endcase
   endfunction
 
   function automatic string case_path(string file);
-    return {"tests/cases/", test_name, "/", file};
+    return {`CASE_DIR, test_name, "/", file};
   endfunction
 
   function automatic bit reset_line(string line);
@@ -319,34 +338,48 @@ module mendon_tb;
     sample_epoch_end = fixed;
   endtask
 
+  // The lines are gathered in local queues first, because Verilator lost pushes made
+  // through the stream index inside the read loop.
   task automatic load_stream(int stream, string file);
     int fd, count;
     string line;
     logic [31:0] f[$];
     bit abandon;
-    int fixed[$];
+    int ends[$], fixed[$];
+    logic [31:0] words[$], masks[$];
+    logic lasts[$];
     string problem;
+    order_t order;
 
     fd = $fopen(case_path(file), "r");
     if (fd != 0) begin
       while ($fgets(line, fd) > 0) begin
         if (reset_line(line)) begin
-          stream_epoch_end[stream].push_back(stream_word[stream].size());
+          ends.push_back(words.size());
           continue;
         end
         split_fields(line, f, abandon);
         count = f.size();
         if (count == 0) continue;
-        if (count != 3) setup_error($sformatf("%s line %0d has %0d fields", file, stream_word[stream].size(), count));
-        stream_word[stream].push_back(f[0]);
-        stream_mask[stream].push_back(f[1]);
-        stream_last[stream].push_back(f[2][0]);
+        if (count != 3 && !(stream == DNE && count == 7))
+          setup_error($sformatf("%s line %0d has %0d fields", file, words.size(), count));
+        words.push_back(f[0]);
+        masks.push_back(f[1]);
+        lasts.push_back(f[2][0]);
+        if (stream == DNE) begin
+          order = '0;
+          if (count == 7) order = '{1'b1, f[3][15:0], f[4][15:0], f[5][15:0], f[6][15:0]};
+          done_order.push_back(order);
+        end
       end
       $fclose(fd);
     end
-    stream_epoch_end[stream].push_back(stream_word[stream].size());
-    problem = match_epochs(stream_epoch_end[stream], stream_word[stream].size(), file, fixed);
+    ends.push_back(words.size());
+    problem = match_epochs(ends, words.size(), file, fixed);
     if (problem != "") setup_error(problem);
+    stream_word[stream] = words;
+    stream_mask[stream] = masks;
+    stream_last[stream] = lasts;
     stream_epoch_end[stream] = fixed;
   endtask
 
@@ -430,7 +463,7 @@ module mendon_tb;
                    $sformatf("%0d samples", sample_epoch_end[epoch] - sample_epoch_start),
                    $sformatf("%0d", sample_next - sample_epoch_start));
 
-    for (int stream = 0; stream < 2; stream++) begin
+    for (int stream = 0; stream < STREAMS; stream++) begin
       expected = packets_between(stream, stream_epoch_start[stream], stream_epoch_end[stream][epoch]);
       received = packets_between(stream, stream_epoch_start[stream], stream_next[stream]);
       allowed = stream == REP || (out_in_packet && out_stream == stream) ? 1 : 0;
@@ -443,9 +476,10 @@ module mendon_tb;
     epoch++;
     sample_next = sample_epoch_end[epoch - 1];
     sample_epoch_start = sample_next;
-    for (int stream = 0; stream < 2; stream++) begin
+    for (int stream = 0; stream < STREAMS; stream++) begin
       stream_next[stream] = stream_epoch_end[stream][epoch - 1];
       stream_epoch_start[stream] = stream_next[stream];
+      epoch_packets[stream] = 0;
     end
     out_in_packet = 0;
     out_stream = -1;
@@ -531,6 +565,23 @@ module mendon_tb;
   endtask
 
   // PACKETS TO THE MODEM
+  // A DONE header must find between the least and the most read responses and reports of its
+  // epoch already sent that the case allows, which fixes its place among the other packets.
+  task automatic check_done_order();
+    int k;
+    order_t order;
+
+    k = stream_next[DNE];
+    if (k >= stream_epoch_end[DNE][epoch] || !done_order[k].given) return;
+    order = done_order[k];
+    if (epoch_packets[RSP] < int'(order.rsp_min) || epoch_packets[RSP] > int'(order.rsp_max)
+        || epoch_packets[REP] < int'(order.rep_min) || epoch_packets[REP] > int'(order.rep_max))
+      report_error("DONE packet out of order", current_slot(),
+                   $sformatf("after %0d to %0d read responses and %0d to %0d reports", order.rsp_min,
+                             order.rsp_max, order.rep_min, order.rep_max),
+                   $sformatf("after %0d and %0d", epoch_packets[RSP], epoch_packets[REP]));
+  endtask
+
   task automatic receive_word(logic [31:0] data, logic last);
     int k;
 
@@ -540,11 +591,13 @@ module mendon_tb;
       case (data[31:24])
         8'h82:   out_stream = RSP;
         8'h90:   out_stream = REP;
+        8'h91:   out_stream = DNE;
         default: begin
           out_stream = -1;
-          report_error("unknown opcode on pkt_out", current_slot(), "82 or 90", $sformatf("%h", data[31:24]));
+          report_error("unknown opcode on pkt_out", current_slot(), "82, 90 or 91", $sformatf("%h", data[31:24]));
         end
       endcase
+      if (out_stream == DNE) check_done_order();
     end
 
     if (out_stream >= 0) begin
@@ -573,7 +626,10 @@ module mendon_tb;
 
     out_word_index++;
     if (last) begin
-      if (out_stream >= 0) stream_packets[out_stream]++;
+      if (out_stream >= 0) begin
+        stream_packets[out_stream]++;
+        epoch_packets[out_stream]++;
+      end
       out_in_packet = 0;
       out_stream = -1;
     end
@@ -633,6 +689,7 @@ module mendon_tb;
     load_samples();
     load_stream(RSP, "rsp.txt");
     load_stream(REP, "rep.txt");
+    load_stream(DNE, "dpk.txt");
     load_ready();
     load_done();
 
@@ -719,8 +776,9 @@ module mendon_tb;
   task automatic finish_run(bit stopped);
     int slots;
 
-    $display("BENCH %s: %0d cycles, %0d output samples, %0d reports, %0d read responses, %0d words taken",
-             test_name, total_cycles, samples_seen, stream_packets[REP], stream_packets[RSP], words_in);
+    $display("BENCH %s: %0d cycles, %0d output samples, %0d reports, %0d read responses, %0d DONE packets, %0d words taken",
+             test_name, total_cycles, samples_seen, stream_packets[REP], stream_packets[RSP], stream_packets[DNE],
+             words_in);
     $display("BENCH %s: %0d words taken during reset", test_name, words_in_reset);
     if (done_slot.size() > 0)
       $display("BENCH %s: %0d of %0d handover-done pulses in an enable gap", test_name, done_in_gap,
