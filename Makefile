@@ -63,6 +63,7 @@ include scripts/checks.mk
 include scripts/bench.mk
 include scripts/docs.mk
 include scripts/releases.mk
+include scripts/power.mk
 
 # SIGN-OFF
 SIGNOFF := signoff

@@ -139,16 +139,31 @@ module align_buffer (
     end
 
   // MACROS
+  // Each macro has a clock gate of its own below the buffer's gate, enabled
+  // by its bank enable register, so it sees an edge only in an enabled cycle
+  // that accesses it. The register is its ce too, so every edge has ce high.
+  // The gate stays below the buffer's gate so that the macro pins keep the
+  // common clock path with pack, row, the bank enables and the window.
+  logic [7:0]       bank_clk;
   logic [7:0][63:0] bank_data;
 
-  sram_256x64 u_bank0 (.clk(gclk), .ce(bank_enable[0]), .we(write_enable), .addr(row), .wdata(pack), .rdata(bank_data[0]));
-  sram_256x64 u_bank1 (.clk(gclk), .ce(bank_enable[1]), .we(write_enable), .addr(row), .wdata(pack), .rdata(bank_data[1]));
-  sram_256x64 u_bank2 (.clk(gclk), .ce(bank_enable[2]), .we(write_enable), .addr(row), .wdata(pack), .rdata(bank_data[2]));
-  sram_256x64 u_bank3 (.clk(gclk), .ce(bank_enable[3]), .we(write_enable), .addr(row), .wdata(pack), .rdata(bank_data[3]));
-  sram_256x64 u_bank4 (.clk(gclk), .ce(bank_enable[4]), .we(write_enable), .addr(row), .wdata(pack), .rdata(bank_data[4]));
-  sram_256x64 u_bank5 (.clk(gclk), .ce(bank_enable[5]), .we(write_enable), .addr(row), .wdata(pack), .rdata(bank_data[5]));
-  sram_256x64 u_bank6 (.clk(gclk), .ce(bank_enable[6]), .we(write_enable), .addr(row), .wdata(pack), .rdata(bank_data[6]));
-  sram_256x64 u_bank7 (.clk(gclk), .ce(bank_enable[7]), .we(write_enable), .addr(row), .wdata(pack), .rdata(bank_data[7]));
+  clock_gate u_cg_bank0 (.clk(gclk), .en(bank_enable[0]), .test_en(test_en), .gclk(bank_clk[0]));
+  clock_gate u_cg_bank1 (.clk(gclk), .en(bank_enable[1]), .test_en(test_en), .gclk(bank_clk[1]));
+  clock_gate u_cg_bank2 (.clk(gclk), .en(bank_enable[2]), .test_en(test_en), .gclk(bank_clk[2]));
+  clock_gate u_cg_bank3 (.clk(gclk), .en(bank_enable[3]), .test_en(test_en), .gclk(bank_clk[3]));
+  clock_gate u_cg_bank4 (.clk(gclk), .en(bank_enable[4]), .test_en(test_en), .gclk(bank_clk[4]));
+  clock_gate u_cg_bank5 (.clk(gclk), .en(bank_enable[5]), .test_en(test_en), .gclk(bank_clk[5]));
+  clock_gate u_cg_bank6 (.clk(gclk), .en(bank_enable[6]), .test_en(test_en), .gclk(bank_clk[6]));
+  clock_gate u_cg_bank7 (.clk(gclk), .en(bank_enable[7]), .test_en(test_en), .gclk(bank_clk[7]));
+
+  sram_256x64 u_bank0 (.clk(bank_clk[0]), .ce(bank_enable[0]), .we(write_enable), .addr(row), .wdata(pack), .rdata(bank_data[0]));
+  sram_256x64 u_bank1 (.clk(bank_clk[1]), .ce(bank_enable[1]), .we(write_enable), .addr(row), .wdata(pack), .rdata(bank_data[1]));
+  sram_256x64 u_bank2 (.clk(bank_clk[2]), .ce(bank_enable[2]), .we(write_enable), .addr(row), .wdata(pack), .rdata(bank_data[2]));
+  sram_256x64 u_bank3 (.clk(bank_clk[3]), .ce(bank_enable[3]), .we(write_enable), .addr(row), .wdata(pack), .rdata(bank_data[3]));
+  sram_256x64 u_bank4 (.clk(bank_clk[4]), .ce(bank_enable[4]), .we(write_enable), .addr(row), .wdata(pack), .rdata(bank_data[4]));
+  sram_256x64 u_bank5 (.clk(bank_clk[5]), .ce(bank_enable[5]), .we(write_enable), .addr(row), .wdata(pack), .rdata(bank_data[5]));
+  sram_256x64 u_bank6 (.clk(bank_clk[6]), .ce(bank_enable[6]), .we(write_enable), .addr(row), .wdata(pack), .rdata(bank_data[6]));
+  sram_256x64 u_bank7 (.clk(bank_clk[7]), .ce(bank_enable[7]), .we(write_enable), .addr(row), .wdata(pack), .rdata(bank_data[7]));
 
   // READ CAPTURE
   logic       access_shift;

@@ -247,7 +247,17 @@ module control #(parameter int LAGS = 64) (
     command_late <= command_lead[31] || command_lead[30:0] < 31'(LATE_LIMIT);
   end
 
-  always_ff @(posedge clk) begin
+  // The command words, the apply slot and the handover slot are loaded by
+  // packets alone, and each group has a clock gate enabled by its load.
+  logic command_load;
+  logic command_clk;
+
+  assign command_load = in_valid && (parse_state == PARSE_APPLY || parse_state == PARSE_HO_SLOT
+                                     || parse_state == PARSE_HO_PARAM);
+
+  clock_gate u_cg_command (.clk(clk), .en(command_load), .test_en(test_en), .gclk(command_clk));
+
+  always_ff @(posedge command_clk) begin
     if (in_valid && (parse_state == PARSE_APPLY || parse_state == PARSE_HO_SLOT)) begin
       command_slot <= in_data;
       command_apply <= parse_state == PARSE_APPLY;
@@ -365,7 +375,13 @@ module control #(parameter int LAGS = 64) (
   end
 
   // SHADOW REGISTERS
-  always_ff @(posedge clk) begin
+  // They change only in reset and on a write packet, so their clock gate opens
+  // for those cycles alone.
+  logic shadow_clk;
+
+  clock_gate u_cg_shadow (.clk(clk), .en(rst | shadow_write), .test_en(test_en), .gclk(shadow_clk));
+
+  always_ff @(posedge shadow_clk) begin
     if (rst) begin
       wa_i <= '0;
       wa_q <= '0;
@@ -426,10 +442,12 @@ module control #(parameter int LAGS = 64) (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (apply_accept) begin
-      apply_slot <= command_slot;
-    end
+  logic apply_clk;
+
+  clock_gate u_cg_apply (.clk(clk), .en(apply_accept), .test_en(test_en), .gclk(apply_clk));
+
+  always_ff @(posedge apply_clk) begin
+    apply_slot <= command_slot;
   end
 
   always_ff @(posedge clk) begin
@@ -453,10 +471,12 @@ module control #(parameter int LAGS = 64) (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (handover_accept) begin
-      handover_slot <= command_slot;
-    end
+  logic handover_clk;
+
+  clock_gate u_cg_handover (.clk(clk), .en(handover_accept), .test_en(test_en), .gclk(handover_clk));
+
+  always_ff @(posedge handover_clk) begin
+    handover_slot <= command_slot;
   end
 
   // DONE PACKET
@@ -574,9 +594,18 @@ module control #(parameter int LAGS = 64) (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (report_push && !report_full) begin
-      report_fifo[report_write_pointer] <= '{
+  // Each entry is written once a report and holds for thousands of cycles,
+  // so it has a clock gate of its own, enabled in the cycle that writes it.
+  for (genvar entry = 0; entry < 4; entry++) begin : g_report
+    logic write;
+    logic wclk;
+
+    assign write = report_push && !report_full && report_write_pointer == 2'(entry);
+
+    clock_gate u_cg (.clk(clk), .en(write), .test_en(test_en), .gclk(wclk));
+
+    always_ff @(posedge wclk) begin
+      report_fifo[entry] <= '{
         slot: acc_slot_fifo[acc_read_pointer],
         phase: rep_phase,
         win: rep_win,

@@ -114,6 +114,40 @@ module correlator #(
     end
   end
 
+  // DUMP WINDOW
+  // The lag cells' dump gates are open from the cycle of the start through
+  // the LAGS enabled cycles that shift the sums out. The window is one
+  // register, cloned once a third from the same inputs; acc_delayed stands
+  // where each third's start_clone stands, one cycle ahead of the cells'
+  // start, and open_left counts the shift cycles.
+  logic [6:0] open_left;
+  logic [2:0] dump_open;
+
+  always_ff @(posedge gclk[1]) begin
+    if (rst[1])
+      open_left <= '0;
+    else if (acc_delayed)
+      open_left <= 7'(LAGS);
+    else if (open_left != 0)
+      open_left <= open_left - 7'd1;
+  end
+
+  for (genvar t = 0; t < 3; t++) begin : g_open
+    logic open_clone;
+
+    always_ff @(posedge gclk[t]) begin
+      if (rst[t])
+        open_clone <= 1'b0;
+      else
+        open_clone <= acc_delayed || open_left != 0;
+    end
+
+    assign dump_open[t] = open_clone;
+
+    // The gates pass the load and every shift that the estimator waits for.
+    assert property (@(posedge gclk[t]) disable iff (rst[t]) (acc_pending || dump_left != 0) |-> open_clone);
+  end
+
   // An accumulation shorter than the dump would overwrite it
   assert property (@(posedge gclk[1]) disable iff (rst[1]) acc_pending |-> dump_left == 0);
 
@@ -215,6 +249,7 @@ module correlator #(
       .next_b_q(next_chain_q[k]),
       .window_load(window_load[third_of(k)]),
       .acc_start(acc_start[third_of(k)]),
+      .dump_open(dump_open[third_of(k)]),
       .dump_in_i(dump_chain_i[k+1]),
       .dump_in_q(dump_chain_q[k+1]),
       .dump_out_i(dump_chain_i[k]),

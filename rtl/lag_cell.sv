@@ -8,6 +8,7 @@ module lag_cell #(
   input  logic [3:0] next_b_i, next_b_q,         // next window's B chain
   input  logic window_load,                      // take the next window's B chain
   input  logic acc_start,                        // accumulation start, one cycle early
+  input  logic dump_open,                        // dump window: the start and the 72 cycles after it
   input  logic [20:0] dump_in_i, dump_in_q,      // from the next cell's dump registers
   output logic [20:0] dump_out_i, dump_out_q,
   output logic [3:0] next_b_i_out, next_b_q_out,
@@ -87,11 +88,26 @@ module lag_cell #(
     if (start) begin
       acc_i <= 21'(product_i);
       acc_q <= 21'(product_q);
-      dump_i <= acc_i;
-      dump_q <= acc_q;
     end else begin
       acc_i <= acc_i + 21'(product_i);
       acc_q <= acc_q + 21'(product_q);
+    end
+  end
+
+  // The dump registers load at the start and then shift the sums out to the
+  // estimator, which takes one value in each of the LAGS enabled cycles
+  // after the start. Between dumps they hold, on a gate below the cell's own
+  // gate, so a gap in the sample enable still freezes the chain. The gate is
+  // open in reset too.
+  logic dump_gclk;
+
+  clock_gate u_cg_dump (.clk(gclk), .en(dump_open | rst), .test_en(test_en), .gclk(dump_gclk));
+
+  always_ff @(posedge dump_gclk) begin
+    if (start) begin
+      dump_i <= acc_i;
+      dump_q <= acc_q;
+    end else begin
       dump_i <= dump_in_i;
       dump_q <= dump_in_q;
     end
