@@ -152,7 +152,7 @@ module control #(parameter int LAGS = 64) (
   logic [1:0] acc_write_pointer;
   logic [1:0] acc_read_pointer;
 
-  report_t report_fifo [4];
+  report_t [3:0] report_fifo;
   report_t report_head;
   logic [1:0] report_write_pointer;
   logic [1:0] report_read_pointer;
