@@ -37,3 +37,8 @@ built = "build/flow/views/mendon_ss.lib"
 [[rebuilt]]
 committed = "views/mendon_ff.lib"
 built = "build/flow/views/mendon_ff.lib"
+
+# Release 1.2 recovers the power of 1.1 (149.4 mW in the same workload).
+[[goal]]
+figure = "power_mw"
+max = 100
