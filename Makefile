@@ -118,7 +118,7 @@ include scripts/ci.mk
 # rebuild and sign-off of releases 1.0 and 1.1 from their release commits.
 signoff: signoff-1.2 release-1.0 release-1.1
 
-signoff-1.2: final views check-floorplan xcheck scan-shift slvt-share equiv
+signoff-1.2: final views check-floorplan xcheck scan-shift slvt-share equiv lef-compare
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS)
 	$(MAKE) --no-print-directory views-check manifest RUN="make signoff"
 

@@ -19,9 +19,9 @@ set_wire_rc -clock -layer $clock_estimate_layer
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # CLOCK TREE
-# The macros hang on their beam's clock gate like the registers of the
-# buffer, so the tree balances them with everything else. Without a skew
-# bound the builder would trade skew for setup slack.
+# Each macro hangs on its own gate below its beam's gate, and the builder
+# balances the branches behind gates against the rest of the tree. Without a
+# skew bound it would trade skew for setup slack.
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
     -max_skew $clock_max_skew -apply_ndr none
 

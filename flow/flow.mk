@@ -145,7 +145,7 @@ define skew_check
 	$(SKEW_ENV) DB=$(FLOW_OUT)/$(1)/$(1).odb PARASITICS=$(2) REPORT=$@.tmp \
 	    $(PIN) $(PNR) -log $(FLOW_OUT)/$(1)/clock_skew.log scripts/clock_skew.tcl > /dev/null
 	mv $@.tmp $@
-	cat $@
+	cat $(MACRO_PATHS)
 endef
 
 $(FLOW_OUT)/cts/clock_skew.rpt: $(FLOW_STAMPS)/cts_report
@@ -220,3 +220,25 @@ check-floorplan-fault: $(PLACED_DEF)
 	! $(CHECK_FLOORPLAN) $(FLOW_OUT)/fault/broken.def > $(FLOW_OUT)/fault/check.txt
 	cat $(FLOW_OUT)/fault/check.txt
 	grep -q "^pins .*FAIL" $(FLOW_OUT)/fault/check.txt
+
+# MACRO PATHS
+# Hold into the macro pins at both corners in both modes, and setup out of
+# them, each corner and mode in a session of its own, for the run records.
+MACRO_PATHS_DB   ?= $(FLOW_OUT)/final/final.odb
+MACRO_PATHS_SPEF ?= $(FLOW_OUT)/final/final.spef
+MACRO_PATHS      ?= $(FLOW_OUT)/final/macro_paths.rpt
+
+.PHONY: macro-paths
+
+macro-paths: $(MACRO_PATHS_DB)
+	rm -f $(MACRO_PATHS).tmp
+	for session in SS:func FF:func SS:shift FF:shift; do \
+	    corner=$${session%%:*}; mode=$${session#*:}; \
+	    libs="$(LIB_FILES)"; [ $$corner = FF ] && libs="$(FAST_LIB_FILES)"; \
+	    CORNER=$$corner MODE=$$mode CORNER_LIBS="$$libs" DB=$(MACRO_PATHS_DB) SPEF=$(MACRO_PATHS_SPEF) \
+	        SDC=constraints/$$mode.sdc $(PIN) $(PNR) -log $(MACRO_PATHS)_$${corner}_$${mode}.log \
+	        scripts/macro_paths.tcl > /dev/null; \
+	    grep "slack\|arrival" $(MACRO_PATHS)_$${corner}_$${mode}.log >> $(MACRO_PATHS).tmp; \
+	done
+	mv $(MACRO_PATHS).tmp $(MACRO_PATHS)
+	cat $(MACRO_PATHS)

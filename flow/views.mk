@@ -55,3 +55,27 @@ views-check-fault:
 	! $(CHECK_VIEWS) $(VIEW_FAULT)/mendon.lef > $(VIEW_FAULT)/check.txt
 	cat $(VIEW_FAULT)/check.txt
 	grep -q "^pins .*FAIL" $(VIEW_FAULT)/check.txt
+
+# PINS AND OUTLINE OF RELEASE 1.1
+# The chip takes release 1.2 as a drop-in for 1.1, so the committed LEF must
+# keep 1.1's outline and every pin shape. The reference comes from the
+# release commit in the repository's history.
+LEF_REFERENCE   = $(VIEWS)/release_1_1.lef
+COMPARE_LEF     = $(PYTHON) scripts/compare_lef.py $(LEF_REFERENCE)
+
+.PHONY: lef-compare lef-compare-fault
+
+$(LEF_REFERENCE):
+	mkdir -p $(VIEWS)
+	git show $(RELEASE_COMMIT.1.1):views/done_packet/mendon.lef > $@.tmp
+	mv $@.tmp $@
+
+lef-compare: $(LEF_REFERENCE)
+	$(COMPARE_LEF) $(VIEW_DIR)/mendon.lef
+
+lef-compare-fault: $(LEF_REFERENCE)
+	mkdir -p $(VIEW_FAULT)
+	$(PYTHON) tests/faults/swap_view_pins.py $(VIEW_DIR)/mendon.lef $(VIEW_FAULT)/swapped.lef
+	! $(COMPARE_LEF) $(VIEW_FAULT)/swapped.lef > $(VIEW_FAULT)/compare.txt
+	cat $(VIEW_FAULT)/compare.txt
+	grep -q "^pins FAIL: 2 pins changed (out_i\[0\], out_i\[1\])" $(VIEW_FAULT)/compare.txt

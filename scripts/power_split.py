@@ -41,7 +41,11 @@ def read_table(path, macro_mw):
     classes = dict.fromkeys(CLASSES, 0.0)
     changes = {label: 0.0 for label, _ in CHANGES}
     counts = {"macros": 0, "gates": 0, "flops": 0, "cells": 0}
-    with open(path) as stream:
+    try:
+        stream = open(path)
+    except OSError as error:
+        sys.exit("power_split: %s" % error)
+    with stream:
         rows = csv.reader(stream, delimiter="\t")
         header = next(rows, None)
         if header is None or header[:2] != ["instance", "cell"] or "total_w" not in header:
