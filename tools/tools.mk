@@ -21,3 +21,6 @@ SIM_GATE_OPTIONS = -nospecify
 # random state, as the sign-off's own run does, and write the activity of the
 # design under $(2) as SAIF to $(1).
 sim_activity_options = -initreg random:1 --activity $(1) --activity-scope $(2)
+
+# The simulator's report of a failed assertion, for checks that plant one.
+SIM_ASSERT_FAILED = assertion failed
