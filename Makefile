@@ -110,7 +110,7 @@ model:
 CI_TARGETS = check model bench synth place check-floorplan check-floorplan-fault early final gate gate-fault \
              equiv xcheck xcheck-fault scan-shift scan-shift-fault slvt-share slvt-share-fault clock-skew-fault \
              sine-table sine-table-fault handover-gap-fault views views-rebuilt views-check-fault manifest-fault \
-             pin-table-fault
+             pin-table-fault dump-window-fault
 include scripts/ci.mk
 
 # Everything from a clean checkout to the whole sign-off run of the main line,

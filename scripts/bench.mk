@@ -16,3 +16,18 @@ handover-gap-fault:
 	grep -m 3 "^BENCH ERROR handover .*read response" $(BENCH_FAULT)/handover.log
 	grep "^BENCH FAIL handover" $(BENCH_FAULT)/handover.log
 	! grep -q "^BENCH PASS" $(BENCH_FAULT)/handover.log
+
+# DUMP WINDOW
+# The correlator's assertion must stop the workload run when the dump gates
+# close before the last shift that the estimator waits for.
+WINDOW_FAULT = $(BUILD)/checks/window_fault
+
+.PHONY: dump-window-fault
+
+dump-window-fault:
+	rm -rf $(WINDOW_FAULT)
+	python3 tests/faults/break_dump_window.py rtl $(WINDOW_FAULT)/rtl
+	printf '%s\n' $(BENCH_FILES) $(addprefix $(WINDOW_FAULT)/,$(RTL_FILES)) > $(WINDOW_FAULT)/files.f
+	! timeout 300 $(CHECK_PIN) $(call sim_command,$(WINDOW_FAULT)/files.f,mendon_tb,1,1,+test=workload) \
+	    > $(WINDOW_FAULT)/workload.log 2>&1
+	grep -m 3 "correlator.sv:[0-9]*: .*$(SIM_ASSERT_FAILED)" $(WINDOW_FAULT)/workload.log
