@@ -24,13 +24,17 @@ proc extract {spef} {
     read_spef -corner ff $spef
 }
 
+# Sign-off's fast corner, with its own minimum-RC extraction, reads hold
+# about 1.5 ps below this one, so hold under the floor is repaired here too.
+set hold_floor 5.0
+
 proc timing_clean {stage} {
     set clean 1
     foreach corner {ss ff} {
         set setup [worst_slack -max -corner $corner]
         set hold [worst_slack -min -corner $corner]
         puts [format "worst %s setup %s %.1f ps, hold %s %.1f ps" $stage $corner $setup $corner $hold]
-        if {$setup < 0 || $hold < 0} { set clean 0 }
+        if {$setup < 0 || $hold < $::hold_floor} { set clean 0 }
     }
     report_tns -digits 1
     report_check_types -max_slew -max_capacitance -max_fanout -violators
@@ -54,8 +58,8 @@ proc report_markers {file} {
 extract $results/routed.spef
 
 # ECO ROUND
-# Leftover setup and hold misses are repaired on the extracted wires. Only the
-# nets that the repair touched are routed again.
+# Leftover setup misses and hold under the floor are repaired on the extracted
+# wires. Only the nets that the repair touched are routed again.
 if {![timing_clean routed]} {
     remove_fillers
     global_route -start_incremental
@@ -79,7 +83,7 @@ if {![timing_clean routed]} {
     extract $results/final.spef
     timing_clean eco
 } else {
-    puts "eco round skipped: no setup or hold miss at either corner"
+    puts "eco round skipped: no setup miss and no hold under $hold_floor ps at either corner"
     # A copy keeps the date of its source, so it is dated anew for make.
     foreach kind {odb def v} {
         file copy -force $::env(INPUT_DIR)/route.$kind $results/final.$kind

@@ -145,7 +145,7 @@ define skew_check
 	$(SKEW_ENV) DB=$(FLOW_OUT)/$(1)/$(1).odb PARASITICS=$(2) REPORT=$@.tmp \
 	    $(PIN) $(PNR) -log $(FLOW_OUT)/$(1)/clock_skew.log scripts/clock_skew.tcl > /dev/null
 	mv $@.tmp $@
-	cat $(MACRO_PATHS)
+	cat $@
 endef
 
 $(FLOW_OUT)/cts/clock_skew.rpt: $(FLOW_STAMPS)/cts_report
