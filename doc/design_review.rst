@@ -6,7 +6,8 @@ concrete cases through it. Each finding below changed the plan, and each names
 the test or run that covers it. A second reading of the plan added the cases
 S1 to S5. The plan of release 1.1, the DONE packet made as an ECO on the
 routed database of release 1.0, was reviewed in the same way and added R11 and
-R12, with the notes that follow the table. The column "Status" says what has
+R12, with the notes that follow the table. The plan of release 1.2, the power
+recovery at the same clock, outline and pins, added R13 and R14. The column "Status" says what has
 been run.
 
 Findings
@@ -187,6 +188,41 @@ Findings
        of the release 1.1 sign-off
      - done: 171 cells added, 0 moved, 0 removed, 14 resized, 317 nets
        rerouted, frozen items pass, equivalence passes (runs 14 and 15)
+   * - R13
+     - medium
+     - A macro gate enabled by sample enable and bank enable, hung on the
+       ungated tree beside the beam gate. The worst hold path of 1.1,
+       ``u_buffer_b.pack[3]`` to a macro write data pin at FF, passes at
+       +6.8 ps only on 15 ps of common path through the beam gate. Parting
+       the clocks at the ungated leaf leaves about 8.5 ps of that credit, or
+       5.9 ps one level up, before the new gate's own delay, and twelve
+       endpoints are already under 10 ps. The read path from the macro loses
+       credit the same way at SS.
+     - Each macro gate sits below its beam's gate with the bank enable
+       register as its enable, so the macro pins share the clock path with
+       ``pack``, ``row``, the bank enables and the window registers. Hold at
+       the macro pins at FF in both modes is read after the tree.
+     - sign-off hold at FF in both modes, with the worst paths to the macro
+       pins and the read path's setup from the macro, against 1.1's, in the
+       power recovery record (run 21)
+     - done: hold at FF +12.3 ps in both modes, at ``pack[41]`` to bank 7's
+       write data through the beam gate's common path; hold into the macro
+       pins +14.0 ps against +8.2 ps in 1.1 and the read path +64.5 ps at SS
+       against +84.9 ps (flow extraction; run 21)
+   * - R14
+     - medium
+     - The first split of the power counted 3.1 mW of leakage as a class of
+       its own, and all of the macros' Liberty power as clock pin power.
+       Counted so, gating the macro clocks saves about 50 mW, not 53, and the
+       dump gate about 3 mW, not 4.6, so a goal of 95 mW had no margin.
+     - The split is taken from the sign-off figures, so that it adds up to
+       149.4 mW. The goal is 100 mW, which needs both named changes and keeps
+       about 4 mW for the gates and hold buffers. The gain of each change is
+       estimated from the workload's activity before the layout.
+     - the table of power by class for 1.1 and 1.2 from sign-off, beside the
+       estimate made on the synthesized netlists (run 21)
+     - done: 91.9 mW from sign-off against 90.9 mW estimated, class by class
+       in run 21
 
 Release 1.1 notes
 -----------------
@@ -204,6 +240,22 @@ The release 1.1 review also noted these points, which are not faults:
   HANDOVER gives its DONE with no change to the combiner.
 * Reset clears the DONE-waiting flag with the rest of the control state, so a
   waiting DONE is dropped like the reports.
+
+Release 1.2 notes
+-----------------
+
+The release 1.2 review also noted these points, which are not faults:
+
+* With the macro gate below the beam gate, every edge that a macro sees has
+  ``ce_in`` high, so the model's unknown read data never arises and no access
+  is dropped or repeated.
+* The sample enable is still needed in the macro's clock, because at depths
+  of 30 or 31 (mod 32) a bank's read is followed at once by the write to the
+  same bank, and a gap between them must not give the write's edge early.
+* The dump chain's load and 71 shifts fit inside the start and the 72
+  enabled cycles after it, and the dump gate keeps the sample enable in its
+  term because it hangs below the lag cell's gate.
+* The 88 or so gates of the two named changes cost about 0.15 mW.
 
 Not adopted
 -----------

@@ -34,7 +34,8 @@ over the core area of 36,390.1 um2. The floorplan check (``make
 check-floorplan``) measures it on the placed design, before the clock tree
 and timing repair, at 62.7%. Sign-off's placement check, and the same script
 on the final routed layout, give 63.5% (run 11), because the tree and the
-repair add about 0.8 points. Release 1.1 gives 63.54% (run 15).
+repair add about 0.8 points. Release 1.1 gives 63.54% (run 15). Release 1.2
+gives 62.9% placed (run 21).
 
 The outline was sized from the placed area of the LAGS 72 netlist at 63%
 utilization. The 516 rows are fixed by the macro grid (two macro rows of
@@ -139,16 +140,15 @@ Clock
 
 ``clk`` runs at 694 ps in functional mode and at 5 ns in scan shift. The tree
 is built inside the block. Its insertion delay, the mean clock arrival at the
-registers counted from the ``clk`` pin, comes from the sign-off run of run 6
-(MENDON-HHC runs), which was made on the same layout that run 8 rebuilt from a
-clean checkout.
+registers counted from the ``clk`` pin, comes from the sign-off runs
+(MENDON-HHC runs, runs 6 and 21).
 
-====== =================
-Corner  Insertion delay
-====== =================
-SS      242.2 ps
-FF      144.4 ps
-====== =================
+====== ============================ ===================
+Corner  Release 1.2 (run 21)         Releases 1.0, 1.1
+====== ============================ ===================
+SS      269.8 ps                     242.2 ps
+FF      157.6 ps                     144.4 ps
+====== ============================ ===================
 
 The Liberty views include the insertion delay, because they are written with
 propagated clocks from the routed SPEF.
@@ -164,7 +164,7 @@ outputs during and after the reset are described in the same section.
 Scan
 ----
 
-Every flip-flop of the block (13,799) is on one of 16 scan chains, and the
+Every flip-flop of the block (13,810 in release 1.2) is on one of 16 scan chains, and the
 macros are on none. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. In
 functional mode ``scan_en`` must be held low, as it is in the sign-off of the
 ``func`` mode. In shift ``scan_en`` is high and ``clk`` runs at 5 ns, and the
@@ -221,26 +221,26 @@ Liberty ports to the RTL, and the SS port timing to sign-off's port timing of
 the same layout within 5% of the period. ``make manifest RUN=...`` lists
 every view with its size, checksum, commit and sign-off run.
 
-Release 1.1
+Release 1.2
 -----------
 
-Release 1.1 (the DONE packet) is an ECO on the routed layout of release 1.0
-(MENDON-HHC runs, run 14). For integration it changes the following:
+Release 1.2 (power recovery, MENDON-HHC runs, run 21) is a new layout of the
+release 1.1 function. For integration it changes the following:
 
-* The outline, pins, pin order, supply straps and the LEF abstract are
-  unchanged. ``views/done_packet/mendon.lef`` equals ``views/mendon.lef`` but
-  for its header line.
-* The Liberty views are new (``views/done_packet/``), written by the same
-  rules from the ECO's database. The clock insertion delay is 242.2 ps at SS
-  and 144.4 ps at FF in sign-off (run 15), as in 1.0.
-* The flag adds one flop to scan chain 0, which now has 863 flops and gives
-  its bits out inverted. The table of release 1.1 is generated as that of
-  1.0 (``make eco-scan-table``):
-
-.. include:: scan_chains_done_packet.rst
-
-* No cell of 1.0 moved. 171 cells were added near control's packet output,
-  and 14 cells of 1.0 changed threshold flavour in place.
+* The outline, pins, pin order, supply straps and power grid are those of
+  1.1. The LEF keeps the outline and every pin shape of 1.1's
+  (``make lef-compare``); its obstructions in the die margin follow the new
+  routing, so the chip's router sees slightly different shapes there.
+* The Liberty views are new, written by the same rules. The clock insertion
+  delay is about 28 ps longer at SS than in 1.1 (the table above).
+* The block draws 91.9 mW at SS in the sign-off workload, against 149.4 mW
+  for 1.1, with the same 3 mW for each macro, so the static IR drop falls
+  too.
+* The chains hold 13,810 flops, ten more than 1.1, in chains of 863 and 864
+  (the table above).
+* Releases 1.0 and 1.1 are rebuilt from their release commits
+  (``make release-1.0``, ``make release-1.1``), whose integration notes
+  describe them.
 
 Caveats
 -------

@@ -167,22 +167,76 @@ period registers, so the HANDOVER refusal gains the flag as a third term
 beside handover busy and late, and those registers cannot change before the
 last word is loaded. The ID register's version constant is 2.
 
-Release 1.1 in the layout
--------------------------
+Clock gates
+-----------
 
-Release 1.1 is a functional ECO on the routed database of release 1.0, not a
-new run of the flow. The ECO adds a DONE word mux in front of the D pins of
-the packet output register and the flag as a scan flop on one scan chain, and
-edits the STATUS, ID and refusal logic. These edits are the least logic that
-equals the synthesized release 1.1 RTL, and an equivalence check holds them to
-it (design review, R12). Fillers are removed only where the new cells go. The
-release 1.0 design stays buildable unchanged.
+Every region has one gate on ``clk``, enabled by its ``sample_en`` clone ORed
+with its reset leaf, and its registers and macros hang below it. Release 1.2
+adds 96 gates below those and beside them, each on a group of registers or a
+macro that holds in most enabled cycles. Every gate is the ``clock_gate``
+wrapper, with ``scan_en`` on its test enable, so each one is open for the
+whole of scan shift and follows its enable in capture. Each enable is a
+register, or logic of registers of the same clock, and none is pipelined.
+
+================================  =====  ===================  ===========================================
+Gate                              Count  Below                Enable
+================================  =====  ===================  ===========================================
+``u_cg_bank0`` to ``u_cg_bank7``  16     the buffer's gate    ``bank_enable[k]``, the macro's ce register
+``u_cg_dump``                     72     the lag cell's gate  ``dump_open`` of its third, or reset
+``g_report[k].u_cg``              4      ``clk`` (control)    the write of FIFO entry k
+``u_cg_shadow``                   1      ``clk`` (control)    reset, or a shadow register write
+``u_cg_command``                  1      ``clk`` (control)    a command word loaded by the parser
+``u_cg_apply``                    1      ``clk`` (control)    an APPLY accepted
+``u_cg_handover``                 1      ``clk`` (control)    a HANDOVER accepted
+================================  =====  ===================  ===========================================
+
+Macro gates. The gate of each macro sits below its buffer's gate, so an enable
+gap still gives the macro no edge, and the macro's clock pin keeps the common
+path with ``pack``, ``row``, the bank enables and the read window (design
+review, R13). Its enable is the bank enable register that also drives the
+macro's ``ce_in``, so the macro sees an edge exactly in the enabled cycles that
+access it, and every edge it sees has ``ce_in`` high. No access is dropped or
+repeated. The bank enables clear in the first edge of reset, so the macros get
+no edge for the rest of reset. A read word stays on the macro's output until
+the next access of that macro, and the read mux selects it by
+``capture_bank`` as before.
+
+Dump gates. The lag cell's 42 dump bits load at the start of an accumulation
+and then shift the sums out to the estimator, which takes one value in each of
+the LAGS enabled cycles after the start. The gate below the lag cell's own
+gate is open from the start through the 72 enabled cycles that follow it,
+and for the whole of reset. The window is the register ``open_clone`` of each
+correlator third, loaded from ``acc_delayed`` and the shift counter
+``open_left`` of the centre third, where the third's ``start_clone`` is loaded
+from the same tag bit, so the three clones are equal in every cycle. Each
+clone drives the gates of 24 cells. Because the dump gate hangs below the cell
+gate, a gap during a dump freezes the chain together with the estimator. An
+assertion in the correlator requires the window at the start and at every
+shift cycle that the estimator waits for. Outside the window the dump
+registers hold old values, which the estimator never takes, because its input
+valid is low there.
+
+Control gates. The report FIFO's four entries are written once per report
+and held for thousands of cycles, and the shadow registers, the command words
+and the apply and handover slots change only on packets. Each group gets a gate
+on the free-running clock, enabled by the same condition that loaded it
+before, so their behaviour is unchanged. These enables are logic of control's
+own registers and of the estimator's report strobe, with a full cycle less
+the gate's clock lead to settle.
+
+Releases in the layout
+----------------------
+
+Release 1.2 is a new run of the flow on the release 1.2 RTL, in the outline,
+pin order and power grid of release 1.0, with the clock tree rebuilt below the
+new gates. Release 1.1 was a functional ECO on the routed database of release
+1.0, and both earlier releases are rebuilt from their release commits.
 
 Memories
 --------
 
-``sram_256x64`` wraps one fakeram_256x64. Its clock is the beam's gated clock,
-so a gap gives the macro no edge. The project's own simulation model of the
+``sram_256x64`` wraps one fakeram_256x64. Its clock is its own macro gate's
+output, below the beam's gated clock, so a gap gives the macro no edge. The project's own simulation model of the
 macro (``tb/fakeram_256x64.sv``) writes true words and makes the read data
 unknown after an edge with ``ce_in`` low, so a clock edge that the design
 should not give shows up as unknown data.

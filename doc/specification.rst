@@ -16,9 +16,12 @@ specification. This document fixes the arithmetic and
 the timing rules that verification needs, and the plan for the floorplan,
 clock and power.
 
-This is release 1.1. It adds the DONE packet, which tells the modem that a
-handover has ended, with a STATUS bit and a new ID version to go with it.
-Release 1.0 has none of these. The datapath is the same in both releases.
+This is release 1.2. Its function is that of release 1.1, which added the DONE
+packet to tell the modem that a handover has ended, with a STATUS bit and ID
+version 2 to go with it. Release 1.2 is a new implementation at the same clock,
+outline and pins that gates the macros' clocks and the registers that hold in
+most cycles, to draw at most 100 mW in the sign-off workload. Release 1.0 has
+no DONE packet. The datapath is the same in all three releases.
 
 Samples and slots
 -----------------
@@ -433,6 +436,15 @@ the cycle after the enable was registered. Registers that load every cycle
 without a gate. No gate has a constant enable or test enable. Clock gates take
 ``scan_en`` on their test enable.
 
+Below the region gates, each macro has a gate enabled by its bank enable
+register, and each lag cell a gate on its dump registers, enabled by the dump
+window of its third or by reset. On the free-running side, control gates its
+report FIFO entries, shadow registers, command words and apply and handover
+slots by the conditions that load them. The microarchitecture lists the 96
+gates of release 1.2 with their enables and their behaviour in gaps, reset
+and scan. A macro's clock pin then sits below two gates, and the skew target
+counts it like any other sink.
+
 The skew target is 60 ps over every sink, macros included, with port registers
 within 30 ps of the mean arrival. The 694 ps period leaves 694 - 310 - 21 =
 363 ps from the ``sample_en`` pin to the farthest clone.
@@ -442,9 +454,9 @@ Scan
 
 Scan is full, with 16 chains of balanced length stitched by location after the
 first global placement. ``scan_in``, ``scan_out`` and ``scan_en`` are on the
-west edge. The macros are not on the chains. Release 1.1 adds the DONE-waiting
-flag to one chain by the ECO, so that chain is one flop longer than in
-release 1.0 (scan chain table).
+west edge. The macros are not on the chains. Release 1.2 has 13,810 scan flops,
+ten more than release 1.1 (the dump window and its counter), on chains of 863
+and 864 flops (scan chain table).
 
 Power
 -----
@@ -452,3 +464,28 @@ Power
 Rails are on M1 and M2, straps on M5 and M6, carried by via stacks through M7 to
 an M8 and M9 mesh. The block's supply pins are the M9 straps. Signals route on
 M1 to M7. Static IR drop is held to 3% per rail at SS, with 3 mW for each macro.
+
+Power is judged at SS over the whole sign-off workload run, whose activity
+comes from the testbench's sustained workload. Release 1.2 must draw at most
+100 mW there. The split of release 1.1 below is the sign-off report of its
+layout, class by class, with leakage inside each class. The estimate of
+release 1.2 takes each class of 1.1 and adds the change that the synthesized
+netlists of 1.1 and 1.2 show on the same workload (``make power-estimate``).
+The netlists have neither a clock tree nor wires, so the tree is scaled by
+the power of the gates' outputs, which falls from 2.60 to 2.04 mW.
+
+========================= ============= ========================== ===============
+Class                      1.1 (mW)      netlist change 1.1 to 1.2  1.2 estimate
+========================= ============= ========================== ===============
+Macros, fixed 3 mW each    48.0          0                          48.0
+Macros, from Liberty       57.0          -51.3                      5.7
+Flip-flops                 21.6          -4.9                       16.7
+Clock tree and gates       9.6           x 0.79                     7.5
+Combinational              13.2          -0.2                       13.0
+Total                      149.4                                    90.9
+========================= ============= ========================== ===============
+
+By change, the netlists give -51.3 mW for the macro gates, -3.8 mW for the dump
+gates with the estimator's input registers, and -1.0 mW for control's gates.
+The 9 mW left to the goal is kept for the hold buffers that the macro pins may
+need and for the part of the tree above the gates, which does not scale.

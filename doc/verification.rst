@@ -324,3 +324,62 @@ held stretches fix the order exactly. The simulation put the DONE of a
 HANDOVER to the weight already held at its slot N at the combiner (DONE
 header at slot 11,423 for slot 11,400 in limits, 7,624 for 7,600 in packets),
 inside the window that the model allows.
+
+Release 1.2
+-----------
+
+Release 1.2 keeps the function of release 1.1, so its testbench and cases are
+those of 1.1, unchanged and locked. What changes is where registers and
+macros receive clock edges (microarchitecture, Clock gates), and the bench
+sees such a fault only where it changes data at the ports. We therefore
+checked the new gates in three ways:
+
+* the ten runs on RTL and on the synthesized and routed netlists, in sign-off
+  (run 21);
+* the correlator's assertion that the dump gates are open at the start and at
+  every shift that the estimator waits for, and ``make dump-window-fault``,
+  whose copy closes the window two cycles early and must stop the workload
+  run on that assertion;
+* equivalence of both netlists with the RTL, which holds every gate's enable
+  to its RTL term.
+
+The window is one shift longer than the estimator needs, so closing it one
+cycle early changes nothing. Closing it two to five cycles early passes the
+bench's compares, because it spoils only the last lags' sums and the peak
+never lies there in the cases. Twenty cycles early fails workload and lags.
+The assertion stops the run from two cycles on. Sign-off's bench runs do not
+show whether they stop on the assertion, so the fault target runs in this
+project's simulator.
+
+The mutant draw of release 1.2 holds four mutants that the bench does not
+catch. In the whole sign-off (run 21) the check set the first aside by its own
+rule and drew another, proved the third equivalent, and counted the other two
+as survivors, 29 of 30 and 19 of 20 caught. A sign-off bench run on the first
+release 1.2 RTL, whose report FIFO the check could not model, counted all four
+as survivors (28 of 30, 18 of 20).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Mutant
+     - Why no test sees it
+   * - ``ce_in`` of buffer B's bank 2 stuck at 1
+     - The macro's gate opens only on its bank enable, so every edge the
+       macro sees has ``ce_in`` high already, in every mode. Set aside by
+       sign-off (a RAM's idle pins).
+   * - bit 3 of ``open_left`` stuck at 1
+     - The count never reaches zero, so the dump gates stay open as in
+       release 1.1. It costs power and no function, and it survives.
+   * - ``cordic_done`` stuck at 1 as ``rep_win``'s load
+     - ``rep_win`` then follows ``peak_win`` in every enabled cycle. Control
+       writes it to the report FIFO at the edge after ``cordic_done``, which
+       still sees the value loaded with it, and ``peak_win`` holds until the
+       next search. Proved equivalent by sign-off.
+   * - buffer B's ``depth_low_new`` load stuck at 1
+     - the survivor of release 1.0 (Surviving mutant above)
+
+Line coverage stays at 100%. One branch of 360 is not reached: the implicit
+else of the shadow registers' reset-or-write block in control, because their
+gate now opens only in reset or on a write, so every edge they see takes one
+of the two branches.
