@@ -7,28 +7,29 @@ ideal clocks, and hold is the worst of SS and FF after it. Area is the
 standard-cell area without macros, taps and fill; (p) marks the placed area
 where the final one was not reported.
 
-=== ======= ========= ========= ======== ==== ======== === ========== ==========================
-Run Commit  Stage     WNS (ps)  TNS (ps) Hold Overflow DRC Area (um2) Record
-=== ======= ========= ========= ======== ==== ======== === ========== ==========================
-1   bb29432 synthesis +1 (est.) 0 (est.) n/a  n/a      n/a 9,647      run01_synthesis.rst
-2   03eb294 placement +1.5      0        n/a  n/a      n/a 9,830      run02_placement.rst
-3   bb29432 bench     n/a       n/a      n/a  n/a      n/a n/a        run03_bench.rst
-4   dfb9c5b mutants   n/a       n/a      n/a  n/a      n/a n/a        run04_mutants_coverage.rst
-5   7ca70f2 final     +6.9      0        +8.2 0        0   11,435 (p) run05_layout.rst
-6   b20a016 sign-off  +10.7     0        +6.8 0        0   11,725     run06_signoff.rst
-7   62e4c27 CI        +6.9      0        +8.2 0        0   n/a        run07_ci.rst
-8   62e4c27 sign-off  +10.7     0        +6.8 0        0   11,725     run08_make_signoff.rst
-9   752bbb6 CI        +6.9      0        +8.2 0        0   n/a        run09_ci_time.rst
-10  627902e DRC draws n/a       n/a      n/a  n/a      0   n/a        run10_drc_coverage.rst
-11  afe8fc2 sign-off  +10.7     0        +6.8 0        0   11,725     run11_signoff.rst
-12  eed71c6 release   +10.7     0        +6.8 0        0   11,725     run12_release.rst
-13  eed71c6 sign-off  +10.7     0        +6.8 0        0   11,725     run13_clean_checkout.rst
-14  98c7880 ECO 1.1   +6.5      0        +8.2 0        0   11,740     run14_eco.rst
-15  98c7880 sign-off  +10.7     0        +6.8 0        0   11,740     run15_signoff_1_1.rst
-16  44b9edf release   +10.7     0        +6.8 0        0   11,740     run16_release_1_1.rst
-17  40febb8 CI        +6.5      0        +8.2 0        0   n/a        run17_ci_1_1.rst
-18  306079e release   +10.7     0        +6.8 0        0   11,740     run18_release_1_1.rst
-19  7d1ef84 sign-off  +10.7     0        +6.8 0        0   11,725     run19_clean_checkout_both.rst (1.0)
-19  7d1ef84 sign-off  +10.7     0        +6.8 0        0   11,740     run19_clean_checkout_both.rst (1.1)
-20  b82aad5 CI        +6.5      0        +8.2 0        0   n/a        run20_ci_plan.rst
-=== ======= ========= ========= ======== ==== ======== === ========== ==========================
+===  =======  =========  =========  ========  =====  ========  ===  ==========  ===================================
+Run  Commit   Stage      WNS (ps)   TNS (ps)  Hold   Overflow  DRC  Area (um2)  Record
+===  =======  =========  =========  ========  =====  ========  ===  ==========  ===================================
+1    bb29432  synthesis  +1 (est.)  0 (est.)  n/a    n/a       n/a  9,647       run01_synthesis.rst
+2    03eb294  placement  +1.5       0         n/a    n/a       n/a  9,830       run02_placement.rst
+3    bb29432  bench      n/a        n/a       n/a    n/a       n/a  n/a         run03_bench.rst
+4    dfb9c5b  mutants    n/a        n/a       n/a    n/a       n/a  n/a         run04_mutants_coverage.rst
+5    7ca70f2  final      +6.9       0         +8.2   0         0    11,435 (p)  run05_layout.rst
+6    b20a016  sign-off   +10.7      0         +6.8   0         0    11,725      run06_signoff.rst
+7    62e4c27  CI         +6.9       0         +8.2   0         0    n/a         run07_ci.rst
+8    62e4c27  sign-off   +10.7      0         +6.8   0         0    11,725      run08_make_signoff.rst
+9    752bbb6  CI         +6.9       0         +8.2   0         0    n/a         run09_ci_time.rst
+10   627902e  DRC draws  n/a        n/a       n/a    n/a       0    n/a         run10_drc_coverage.rst
+11   afe8fc2  sign-off   +10.7      0         +6.8   0         0    11,725      run11_signoff.rst
+12   eed71c6  release    +10.7      0         +6.8   0         0    11,725      run12_release.rst
+13   eed71c6  sign-off   +10.7      0         +6.8   0         0    11,725      run13_clean_checkout.rst
+14   98c7880  ECO 1.1    +6.5       0         +8.2   0         0    11,740      run14_eco.rst
+15   98c7880  sign-off   +10.7      0         +6.8   0         0    11,740      run15_signoff_1_1.rst
+16   44b9edf  release    +10.7      0         +6.8   0         0    11,740      run16_release_1_1.rst
+17   40febb8  CI         +6.5       0         +8.2   0         0    n/a         run17_ci_1_1.rst
+18   306079e  release    +10.7      0         +6.8   0         0    11,740      run18_release_1_1.rst
+19   7d1ef84  sign-off   +10.7      0         +6.8   0         0    11,725      run19_clean_checkout_both.rst (1.0)
+19   7d1ef84  sign-off   +10.7      0         +6.8   0         0    11,740      run19_clean_checkout_both.rst (1.1)
+20   b82aad5  CI         +6.5       0         +8.2   0         0    n/a         run20_ci_plan.rst
+21   ef6efd6  sign-off   +10.0      0         +12.3  0         0    12,017      run21_power_recovery.rst (1.2)
+===  =======  =========  =========  ========  =====  ========  ===  ==========  ===================================

@@ -21,7 +21,7 @@ foreach unit {u_beamformer u_buffer_a u_buffer_b u_interpolator u_rotator
 
 set die [[ord::get_db_block] getDieArea]
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-save_image -width 2400 \
+save_image -width [expr {[info exists ::env(PNG_WIDTH)] ? $::env(PNG_WIDTH) : 2400}] \
     -area [list 0 0 [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]] \
     $::env(PNG)
 exit

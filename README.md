@@ -10,42 +10,98 @@ reports the residual lag, phase and Doppler over an in-band packet stream.
 It is one flat ASAP7 block, `mendon`, at 1.44 GHz (694 ps) at SS, 0.63 V,
 100 C.
 
-<img src="runs/run05_final_small.png" width="480" alt="routed layout">
+<img src="runs/run21_final_small.png" width="480" alt="routed layout">
 
-*Routed layout of run 5: beam A's macros north-west, beam B's north-east, the
-correlator between them, the beamformer south-west, control and the output
-stages along the south edge.*
+*Routed layout of release 1.2 (run 21): beam A's macros north-west, beam B's
+north-east, the correlator between them, the beamformer south-west, control
+and the output stages along the south edge.*
 
-**Status: release 1.0, signed off at its targets.** The whole sign-off run
-gives SIGNOFF PASS on the routed block under the locked limits, with the die
-area goal in (run 11, commit afe8fc2, 29 checks passed). The release
-sign-off, `signoff run --release` on the release commit eed71c6, passes 30
-checks with nothing open and every figure equal to the record (run 12), and
-the project's own checks pass. `make signoff` from a clean checkout of the
-release commit repeats every figure (run 13), and again from a clean
-checkout of 7d1ef84 together with release 1.1 (run 19). The figures below come from
-run 11 (commit afe8fc2) and, where the table says so, from the own scripts
-of run 5 on the same layout. The layout is that of run 5 (the flow of commit
-7ca70f2 on the RTL frozen at commit ddde400), rebuilt identically in runs 7,
-8, 9, 13 and 19. The commits after the release commit eed71c6 add run records
-and release 1.1. They leave the RTL, constraints and layout scripts of 1.0
-as they were (the floorplan check only got faster, with the same result), so
-the 1.0 figures hold for this README's commit too; make rebuilds the 1.0
-layout unchanged as the base of the ECO (runs 13 and 19 found the rebuilt
-DEF byte-identical). Release 1.1 is signed off as well (next section).
+**Status: the main line is release 1.2, signed off at its targets.** Release
+1.2 recovers power at the clock, outline, pins and power grid of release 1.1,
+with 1.1's function. The whole sign-off gives SIGNOFF PASS with the power goal
+in, 91.9 mW against at most 100 (run 21, commit ef6efd6), and
+the release sign-off on the release commit follows as run 22. Releases 1.0 and 1.1 stay signed off as released, and
+make rebuilds each from its release commit. The figures of release 1.2 below
+come from run 21 on commit ef6efd6, and those of 1.1 and 1.0 from their
+own runs, named in their sections.
+
+## Releases
+
+| Version | Release commit | Rebuild and sign-off | Status | Runs |
+|---|---|---|---|---|
+| 1.2, power recovery (main line) | main line, release sign-off pending | `make signoff-1.2` | signed off | 21, 22 |
+| 1.1, DONE packet (ECO on 1.0) | 306079e | `make release-1.1` | signed off | 15, 16, 18, 19 |
+| 1.0 | eed71c6 (tag v1.0) | `make release-1.0` | signed off | 11, 12, 13, 19 |
+
+`make release-1.0` and `make release-1.1` clone this repository into
+`build/releases/VERSION`, check out the release commit there and run that
+commit's own sign-off target (`make signoff` of 1.0, `make eco-signoff` of
+1.1) in it, with its own configuration, record and checks. `make signoff`
+runs all three. The main line no longer holds the ECO scripts of 1.1, which
+live in its release commit.
+
+## Release 1.2
+
+Release 1.2 is a new run of the flow on the RTL of release 1.1 with 96 new
+clock gates (microarchitecture, Clock gates). Each macro's clock opens only in
+an enabled cycle that accesses it, by a gate below its beam's gate on its bank
+enable register. Each lag cell's 42 dump registers sit on a gate below the
+cell's own gate, open from the start through the 72 shift cycles and in reset.
+Control gates its report FIFO entries, shadow registers, command words and
+slots by the conditions that load them. The ID register keeps version 2. The
+LEF of 1.2 has the outline and every pin shape of 1.1's (`make lef-compare`),
+and only its obstructions in the die margin differ, with the routing.
+
+| Target | Limit or goal | 1.2 result | Run |
+|---|---|---|---|
+| Power at SS, whole workload run | at most 100 mW (1.1: 149.4) | 91.9 mW (estimate before the layout: 90.9) | 21 |
+| Setup at SS with 5% OCV, func | >= 0 at 694 ps | +10.0 ps | 21 |
+| Scan shift, SS | 5 ns | setup slack +3,496 ps | 21 |
+| Hold at FF, both modes | >= 0 | +12.3 ps (macro write data pin) | 21 |
+| Hold into the macro pins at FF, func and shift | >= 0 | +14.0 ps (1.1: +8.2), flow extraction | 21 |
+| Read path from the macros at SS | >= 0 | +64.5 ps (1.1: +84.9), flow extraction | 21 |
+| Port budgets (in/out) | as the specification | sign-off sdc and port checks pass | 21 |
+| Clock skew over every sink, macros under two gates | 60 ps | 31.7 ps (SS), 24.9 ps (FF), own script | 21 |
+| Port registers against the mean | 30 ps | 18.3 ps, own script | 21 |
+| Enable and broadcast endpoints, setup | met, not pipelined | +20.9 ps (128), +117.0 ps (576), own script | 21 |
+| SLVT share | at most 35% of cells | 15.1%, own script | 21 |
+| Static IR drop per rail | 3% | 0.43% (estimate, typical-only macro power) | 21 |
+| Utilization, floorplan check on the placed design | 63% +- 1 | 62.9% | 21 |
+| Die area, outline and pin order | 38,100 to 38,180 um2, written order | 38,139 um2, floorplan and LEF checks pass | 21 |
+| Latency, samples per enable, per estimate | 28, 1.0, 4,096 | 25, 1.0, 4,096 | 21 |
+| Bench on RTL and both netlists (the locked bench of 1.1) | 10 runs | 10 of 10 | 21 |
+| Mutants caught | 85%, 70% (control) | 29 of 30, 19 of 20 (sign-off set one aside and redrew it, and proved one equivalent) | 21 |
+| Line and branch coverage | 90% | 100% of lines, 99.7% of branches (359 of 360) | 21 |
+| Equivalence of the routed netlist | proved | pass (sign-off and own check) | 21 |
+| Size | at most 140,000 cells | 70,670 synthesized | 21 |
+
+Power by class, from sign-off (the 1.1 column is run 15's report, split by
+`scripts/power_split.py`):
+
+| Class | 1.1 (mW) | 1.2 estimate (mW) | 1.2 sign-off (mW) |
+|---|---|---|---|
+| Macros, fixed 3 mW each | 48.0 | 48.0 | 48.0 |
+| Macros, from Liberty | 57.0 | 5.7 | 5.7 |
+| Flip-flops | 21.6 | 16.7 | 16.7 |
+| Clock tree and gates | 9.6 | 7.5 | 7.7 |
+| Combinational | 13.2 | 13.0 | 13.8 |
+| Total | 149.4 | 90.9 | 91.9 |
+
+The power recovery record (run 21) gives the estimate made on the
+synthesized netlists before the layout, the worst paths before and after, the
+macro pins' hold and the read path, and the clock tree.
 
 ## Release 1.1
 
 Release 1.1 sends a DONE packet when a handover ends (opcode 0x91; interface
 specification, Packets), refuses a HANDOVER until that packet's last word is
-loaded, adds STATUS bit 3 and gives version 2 in ID. It is made as an ECO on
-the routed database of release 1.0, which make still builds unchanged: the RTL,
-model, testbench and cases of 1.1 are the patch `eco/done_packet.patch`, which
-make applies to a copy of the project, and the layout steps in
-`eco/done_packet/` add the synthesized patch logic and one scan flop to the
-1.0 database, legalize, repair and route only what changed (run 14).
-`make eco-final` builds it, `make eco-signoff` signs it off with
-`signoff/mendon_done_packet.toml`, and `make signoff` signs off both releases.
+loaded, adds STATUS bit 3 and gives version 2 in ID. It was made as an ECO on
+the routed database of release 1.0: in its release commit, the RTL, model,
+testbench and cases of 1.1 are the patch `eco/done_packet.patch`, and the
+layout steps in `eco/done_packet/` add the synthesized patch logic and one
+scan flop to the 1.0 database, legalize, repair and route only what changed
+(run 14). `make release-1.1` rebuilds the 1.0 database and the ECO from that
+commit and signs it off with its `signoff/mendon_done_packet.toml`.
 
 **Status of 1.1: signed off.** The whole sign-off passes (run 15, commit
 98c7880, SIGNOFF PASS, 30 checks, record written), and the release sign-off
@@ -55,9 +111,9 @@ on commit 44b9edf (run 16) and again on commit 306079e (run 18, manifest in
 added from 411 to 519 (run 14, Planned size of the change). `make signoff`
 from a clean checkout of 7d1ef84 signs off both releases and repeats every
 figure of this README, with views equal to those of runs 12 and 16 (run 19,
-5,342 s). The views of 1.1 are in `views/done_packet/`; its LEF is
-equal to that of 1.0 but for the header line that names its database, so the
-pins and the abstract did not change.
+5,342 s). The views of 1.1 are in `views/done_packet/` of its release
+commit; its LEF is equal to that of 1.0 but for the header line that names
+its database, so the pins and the abstract did not change.
 
 | Target | Limit or goal | 1.1 result | Run |
 |---|---|---|---|
@@ -78,9 +134,10 @@ pins and the abstract did not change.
 
 ## Release 1.0
 
-The release hands over the block at the outline and pin order of the
-integration notes. Every view is built by make from
-the routed database:
+Release 1.0 handed over the block at the outline and pin order of the
+integration notes, which releases 1.1 and 1.2 keep. In its release commit,
+as on the main line today, every view is built by make from the routed
+database:
 
 | View | How it is built | In the repository |
 |---|---|---|
@@ -127,6 +184,40 @@ an estimate with a 10% derate.
 
 ## What is closed and what is open
 
+### Release 1.2
+
+Closed: the specification of the 96 new clock gates and the power budget
+(specification, Clocking and Power; microarchitecture, Clock gates), review
+findings R13 and R14 with their run, the RTL changes, the power estimate on
+the synthesized netlists before the layout (`make power-estimate`), the flow
+with the tree rebuilt below the gates and a final stage that also repairs
+hold under 5 ps, the views and their LEF check against 1.1, the whole
+sign-off with the power goal (run 21), and the own checks on the signed-off
+layout: floorplan, four-state reset, scan shift of 16 chains, equivalence,
+SLVT share, clock skew with the macros below two gates, enable and broadcast
+slack, and the dump window fault.
+
+Open:
+
+* One mutant survives in the new logic: bit 3 of the dump window's counter
+  stuck at 1 holds the dump gates open, which costs power and no function
+  (verification plan, Release 1.2). The bench also passes a dump window two
+  to five cycles short, because the peak never lies in the last lags of its
+  cases; the correlator's assertion catches it in this project's simulator
+  (`make dump-window-fault`), and sign-off's bench runs were not seen to stop
+  on it.
+* One branch of 360 is no longer reached (the implicit else of the shadow
+  registers' block, whose gate opens only when one of its branches is
+  taken); branch coverage is 99.7%.
+* The tree's share of the estimate was scaled as if every level were a leaf,
+  and the combinational class came out 0.8 mW over the estimate with the
+  1,964 hold buffers of the final stage (run 21).
+* The items of 1.0 and 1.1 below that concern the bench, the macros' models,
+  DRC coverage, the view check's tolerance and the dated GDS hold for 1.2 as
+  well.
+
+### Releases 1.0 and 1.1
+
 Closed: the specification, interface and review table (`doc/`), the
 reference model and its cases, the RTL at LAGS 72 (frozen, with the outline
 and pin order in the integration notes), the testbench (10 runs on RTL and
@@ -157,8 +248,9 @@ Open, and listed in the run records:
   this item with correct views (runs 12 and 13).
 * The merged GDS carries its write dates, so it is not byte-reproducible and
   its manifest checksum changes with each build (run 13).
-* The ECO stage had no work on the final layout; its round ran only on an
-  earlier layout (run 5).
+* The final stage had no work on the layouts of 1.0 and 1.1; its round ran
+  only on an earlier layout (run 5) and, in release 1.2, on the signed-off
+  layout (run 21).
 
 ### Open for release 1.1
 
@@ -191,17 +283,20 @@ The test command, which CI runs, is:
     make ci
 
 It checks the lock and the configuration, runs the model's checks, the
-sign-off bench, coverage and mutant checks, builds the block at full size
-through detailed routing and the ECO stage, holds the placed design to the
+sign-off bench, coverage and mutant checks of release 1.2, builds the block at
+full size through detailed routing and the final stage, holds the placed design to the
 floorplan targets and the early sign-off checks, fails on negative slack or a
 router violation that `signoff/pending` does not list, proves the routed
 netlist equal to the RTL, builds the views and holds the committed ones equal
 to them, and runs the own checks with their fault targets. Its steps run in
 three pinned lanes side by side, and `build/ci_times.txt` gives the time of
-each. `make signoff` builds everything from a clean checkout and runs the
-whole sign-off, the own checks, the view check and the manifest. Other
-targets: `make synth`, `make place`, `make final`, `make views`, `make bench`,
-`make early`, `make checks`, `make pin-table`, `make scan-table`.
+each. `make signoff` builds release 1.2 from a clean checkout and runs its
+whole sign-off, the own checks, the view and LEF checks and the manifest, and
+then rebuilds and signs off releases 1.0 and 1.1 from their release commits.
+Other targets: `make synth`, `make place`, `make final`, `make views`,
+`make bench`, `make early`, `make checks`, `make pin-table`,
+`make scan-table`, `make power-estimate`, `make macro-paths`,
+`make release-1.0`, `make release-1.1`.
 
 | Folder | Content |
 |---|---|
