@@ -1,13 +1,20 @@
 # MACRO PATHS
 # Hold into the macro pins and setup out of them, in one corner and one mode
-# a session, with the flow's extracted parasitics.
+# a session, with the flow's extracted parasitics or, with no SPEF, estimated
+# wires.
 set ::env(SIGNOFF_MODE) $::env(MODE)
 set ::clock_tree_built 1
 foreach lib $::env(CORNER_LIBS) { read_liberty $lib }
 read_db $::env(DB)
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
-read_spef $::env(SPEF)
+# After the tree, before routing, the wires are estimated from placement.
+if {$::env(SPEF) ne ""} {
+    read_spef $::env(SPEF)
+} else {
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    estimate_parasitics -placement
+}
 
 set macros [get_cells -filter "ref_name == fakeram_256x64" *]
 if {[llength $macros] != 16} { error "found [llength $macros] macros, not 16" }
