@@ -107,6 +107,12 @@ Timing before and after
    * - Hold into the macro pins, FF, func and shift (flow extraction)
      - +8.2 ps
      - +14.0 ps
+   * - Hold into the macro pins, FF, func and shift, after the tree (estimated wires)
+     - not recorded
+     - +12.6 ps
+   * - Read path from the macros, SS, after the tree (estimated wires)
+     - not recorded
+     - +80.4 ps
    * - Read path from the macros, SS (flow extraction)
      - +84.9 ps, bank 0 to ``staged_word[44]``
      - +64.5 ps, bank 4 to ``window[79]``

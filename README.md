@@ -75,8 +75,8 @@ and only its obstructions in the die margin differ, with the routing.
 | Equivalence of the routed netlist | proved | pass (sign-off and own check) | 21 |
 | Size | at most 140,000 cells | 70,670 synthesized | 21 |
 
-Power by class, from sign-off (the 1.1 column is run 15's report, split by
-`scripts/power_split.py`):
+Power by class, from sign-off (the 1.1 column is a sign-off report of 1.1's
+layout, 149.4 mW as in runs 15, 18 and 19, split by `scripts/power_split.py`):
 
 | Class | 1.1 (mW) | 1.2 estimate (mW) | 1.2 sign-off (mW) |
 |---|---|---|---|
