@@ -10,7 +10,7 @@ for its first part.
 
 .. code-block:: text
 
-   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   lock         (no lock folder beside the clone, so nothing was compared)
    PASS  rebuilt      3 of 3 items passed, 1 s
    PASS  slack        36 of 36 items passed, 746 s
    PASS  power        3 of 3 items passed, 1707 s
