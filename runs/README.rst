@@ -32,5 +32,6 @@ Run  Commit   Stage      WNS (ps)   TNS (ps)  Hold   Overflow  DRC  Area (um2)  
 19   7d1ef84  sign-off   +10.7      0         +6.8   0         0    11,740      run19_clean_checkout_both.rst (1.1)
 20   b82aad5  CI         +6.5       0         +8.2   0         0    n/a         run20_ci_plan.rst
 21   ef6efd6  sign-off   +10.0      0         +12.3  0         0    12,017      run21_power_recovery.rst (1.2)
+22   b78e540  release    +10.0      0         +12.3  0         0    12,017      run22_release_1_2.rst (1.2)
 23   14f13f3  sign-off   +10.7      0         +6.8   0         0    11,725      run23_release_1_0_rebuild.rst (1.0)
 ===  =======  =========  =========  ========  =====  ========  ===  ==========  ===================================

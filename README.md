@@ -19,19 +19,20 @@ and the output stages along the south edge.*
 **Status: the main line is release 1.2, signed off at its targets.** Release
 1.2 recovers power at the clock, outline, pins and power grid of release 1.1,
 with 1.1's function. The whole sign-off gives SIGNOFF PASS with the power goal
-in, 91.9 mW against at most 100 (run 21, commit ef6efd6), and
-the release sign-off on the release commit follows as run 22. Releases 1.0 and 1.1 stay signed off as released, and
-make rebuilds each from its release commit. The figures of release 1.2 below
-come from run 21 on commit ef6efd6, and those of 1.1 and 1.0 from their
-own runs, named in their sections.
+in, 91.9 mW against at most 100 (run 21, commit ef6efd6), and the release
+sign-off with nothing open gives SIGNOFF PASS on the release commit b78e540
+(run 22, tag v1.2) with the same figures. Releases 1.0 and 1.1 stay signed
+off as released, and make rebuilds each from its release commit. The figures
+of release 1.2 below come from run 21 on commit ef6efd6, repeated by run 22,
+and those of 1.1 and 1.0 from their own runs, named in their sections.
 
 ## Releases
 
 | Version | Release commit | Rebuild and sign-off | Status | Runs |
 |---|---|---|---|---|
-| 1.2, power recovery (main line) | main line, release sign-off pending | `make signoff-1.2` | signed off | 21, 22 |
+| 1.2, power recovery (main line) | b78e540 (tag v1.2) | `make signoff-1.2` | signed off | 21, 22 |
 | 1.1, DONE packet (ECO on 1.0) | 306079e | `make release-1.1` | signed off | 15, 16, 18, 19 |
-| 1.0 | eed71c6 (tag v1.0) | `make release-1.0` | signed off | 11, 12, 13, 19 |
+| 1.0 | eed71c6 (tag v1.0) | `make release-1.0` | signed off | 11, 12, 13, 19, 23 |
 
 `make release-1.0` and `make release-1.1` clone this repository into
 `build/releases/VERSION`, check out the release commit there and run that
@@ -192,7 +193,9 @@ findings R13 and R14 with their run, the RTL changes, the power estimate on
 the synthesized netlists before the layout (`make power-estimate`), the flow
 with the tree rebuilt below the gates and a final stage that also repairs
 hold under 5 ps, the views and their LEF check against 1.1, the whole
-sign-off with the power goal (run 21), and the own checks on the signed-off
+sign-off with the power goal (run 21), the release sign-off with nothing
+open on the release commit (run 22, 30 checks, the views built byte for byte
+equal to the committed ones, manifest in `runs/run22_manifest.txt`), and the own checks on the signed-off
 layout: floorplan, four-state reset, scan shift of 16 chains, equivalence,
 SLVT share, clock skew with the macros below two gates, enable and broadcast
 slack, and the dump window fault.
