@@ -34,4 +34,8 @@ Run  Commit   Stage      WNS (ps)   TNS (ps)  Hold   Overflow  DRC  Area (um2)  
 21   ef6efd6  sign-off   +10.0      0         +12.3  0         0    12,017      run21_power_recovery.rst (1.2)
 22   b78e540  release    +10.0      0         +12.3  0         0    12,017      run22_release_1_2.rst (1.2)
 23   14f13f3  sign-off   +10.7      0         +6.8   0         0    11,725      run23_release_1_0_rebuild.rst (1.0)
+24   b78e540  sign-off   +10.0      0         +12.3  0         0    12,017      run24_clean_checkout_all.rst (1.2)
+24   b78e540  sign-off   +10.7      0         +6.8   0         0    11,725      run24_clean_checkout_all.rst (1.0)
+24   b78e540  sign-off   +10.7      0         +6.8   0         0    11,740      run24_clean_checkout_all.rst (1.1)
+25   9cd1f29  CI         +5.9       0         +12.7  0         0    n/a         run25_ci_1_2.rst
 ===  =======  =========  =========  ========  =====  ========  ===  ==========  ===================================

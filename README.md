@@ -30,9 +30,9 @@ and those of 1.1 and 1.0 from their own runs, named in their sections.
 
 | Version | Release commit | Rebuild and sign-off | Status | Runs |
 |---|---|---|---|---|
-| 1.2, power recovery (main line) | b78e540 (tag v1.2) | `make signoff-1.2` | signed off | 21, 22 |
-| 1.1, DONE packet (ECO on 1.0) | 306079e | `make release-1.1` | signed off | 15, 16, 18, 19 |
-| 1.0 | eed71c6 (tag v1.0) | `make release-1.0` | signed off | 11, 12, 13, 19, 23 |
+| 1.2, power recovery (main line) | b78e540 (tag v1.2) | `make signoff-1.2` | signed off | 21, 22, 24, 25 |
+| 1.1, DONE packet (ECO on 1.0) | 306079e (tag v1.1) | `make release-1.1` | signed off | 15, 16, 18, 19, 24 |
+| 1.0 | eed71c6 (tag v1.0) | `make release-1.0` | signed off | 11, 12, 13, 19, 23, 24 |
 
 `make release-1.0` and `make release-1.1` clone this repository into
 `build/releases/VERSION`, check out the release commit there and run that
@@ -195,7 +195,10 @@ with the tree rebuilt below the gates and a final stage that also repairs
 hold under 5 ps, the views and their LEF check against 1.1, the whole
 sign-off with the power goal (run 21), the release sign-off with nothing
 open on the release commit (run 22, 30 checks, the views built byte for byte
-equal to the committed ones, manifest in `runs/run22_manifest.txt`), and the own checks on the signed-off
+equal to the committed ones, manifest in `runs/run22_manifest.txt`), `make
+signoff` from a clean checkout of b78e540, which repeated every figure of
+this README for all three releases in 4,994 s (run 24), `.ci/run` from a
+fresh clone with an empty HOME, which passed in 293 s (run 25), and the own checks on the signed-off
 layout: floorplan, four-state reset, scan shift of 16 chains, equivalence,
 SLVT share, clock skew with the macros below two gates, enable and broadcast
 slack, and the dump window fault.
@@ -293,9 +296,11 @@ router violation that `signoff/pending` does not list, proves the routed
 netlist equal to the RTL, builds the views and holds the committed ones equal
 to them, and runs the own checks with their fault targets. Its steps run in
 three pinned lanes side by side, and `build/ci_times.txt` gives the time of
-each. `make signoff` builds release 1.2 from a clean checkout and runs its
+each. From a fresh clone of release 1.2 it took 293 s on 15 cores
+(run 25). `make signoff` builds release 1.2 from a clean checkout and runs its
 whole sign-off, the own checks, the view and LEF checks and the manifest, and
 then rebuilds and signs off releases 1.0 and 1.1 from their release commits.
+From a clean checkout of b78e540 it took 4,994 s (run 24).
 Other targets: `make synth`, `make place`, `make final`, `make views`,
 `make bench`, `make early`, `make checks`, `make pin-table`,
 `make scan-table`, `make power-estimate`, `make macro-paths`,
