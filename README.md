@@ -21,7 +21,7 @@ and the output stages along the south edge.*
 with 1.1's function. The whole sign-off gives SIGNOFF PASS with the power goal
 in, 91.9 mW against at most 100 (run 21, commit ef6efd6), and the release
 sign-off with nothing open gives SIGNOFF PASS on the release commit b78e540
-(run 22, tag v1.2) with the same figures. Releases 1.0 and 1.1 stay signed
+(run 22) with the same figures. Releases 1.0 and 1.1 stay signed
 off as released, and make rebuilds each from its release commit. The figures
 of release 1.2 below come from run 21 on commit ef6efd6, repeated by run 22,
 and those of 1.1 and 1.0 from their own runs, named in their sections.
@@ -30,9 +30,9 @@ and those of 1.1 and 1.0 from their own runs, named in their sections.
 
 | Version | Release commit | Rebuild and sign-off | Status | Runs |
 |---|---|---|---|---|
-| 1.2, power recovery (main line) | b78e540 (tag v1.2) | `make signoff-1.2` | signed off | 21, 22, 24, 25 |
-| 1.1, DONE packet (ECO on 1.0) | 306079e (tag v1.1) | `make release-1.1` | signed off | 15, 16, 18, 19, 24 |
-| 1.0 | eed71c6 (tag v1.0) | `make release-1.0` | signed off | 11, 12, 13, 19, 23, 24 |
+| 1.2, power recovery (main line) | b78e540 | `make signoff-1.2` | signed off | 21, 22, 24, 25 |
+| 1.1, DONE packet (ECO on 1.0) | 306079e | `make release-1.1` | signed off | 15, 16, 18, 19, 24 |
+| 1.0 | eed71c6 | `make release-1.0` | signed off | 11, 12, 13, 19, 23, 24 |
 
 `make release-1.0` and `make release-1.1` clone this repository into
 `build/releases/VERSION`, check out the release commit there and run that
