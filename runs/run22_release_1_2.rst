@@ -37,6 +37,22 @@ The flow rebuilt the layout of run 21 from an empty build folder: the LEF
 and both Liberty views have the checksums of the committed views of
 ef6efd6, byte for byte, and rebuilt passed.
 
+The mutant and coverage items of this run, from its report:
+
+.. code-block:: text
+
+   mutants all      96.667 % (at least 85), 29 of 30 caught (0 others proved
+                    equivalent, 1 set aside)
+   mutants control  95 % (at least 70), 19 of 20 caught (1 others proved
+                    equivalent)
+   note: set aside by rule, without proof, and redrawn: 12
+   survivor 25 (all): rtl/correlator.sv:126: u_correlator.open_left[3] stuck at 1
+   survivor 109 (control): rtl/align_buffer.sv:67: u_buffer_a.apply_now stuck
+                    at 1, in the logic of u_buffer_b.depth_low_new
+   coverage lines     100 % (at least 90), 852 of 852 covered
+   coverage branches  99.722 % (at least 90), 359 of 360 covered;
+                      not rtl/control.sv:399 (else)
+
 ``run22_manifest.txt`` (``make manifest RUN="run 22"``) lists the hand-off
 files of this layout with their checksums: the GDS, LEF, SPEF, netlist,
 both SDC, both Liberty views and the pin order.

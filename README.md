@@ -71,8 +71,8 @@ and only its obstructions in the die margin differ, with the routing.
 | Die area, outline and pin order | 38,100 to 38,180 um2, written order | 38,139 um2, floorplan and LEF checks pass | 21 |
 | Latency, samples per enable, per estimate | 28, 1.0, 4,096 | 25, 1.0, 4,096 | 21 |
 | Bench on RTL and both netlists (the locked bench of 1.1) | 10 runs | 10 of 10 | 21 |
-| Mutants caught | 85%, 70% (control) | 29 of 30, 19 of 20 (sign-off set one aside and redrew it, and proved one equivalent) | 21 |
-| Line and branch coverage | 90% | 100% of lines, 99.7% of branches (359 of 360) | 21 |
+| Mutants caught | 85%, 70% (control) | 29 of 30, 19 of 20 (sign-off set one aside and redrew it, and proved one equivalent) | 21, 22 |
+| Line and branch coverage | 90% | 100% of lines, 99.7% of branches (359 of 360) | 21, 22 |
 | Equivalence of the routed netlist | proved | pass (sign-off and own check) | 21 |
 | Size | at most 140,000 cells | 70,670 synthesized | 21 |
 
