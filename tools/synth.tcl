@@ -45,7 +45,11 @@ read_sdc -read_dir /opt/signoff $option(sdc)
 set_clock_latency 0 [get_clocks clk]
 
 # SYNTHESIS
-synthesize -effort $option(effort)
+set build_options [list -effort $option(effort)]
+foreach key {goal tries seed} {
+    if {[info exists option($key)] && $option($key) ne ""} { lappend build_options -$key $option($key) }
+}
+synthesize {*}$build_options
 
 # REPORTS
 report_results > $out/results.txt

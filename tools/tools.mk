@@ -10,7 +10,8 @@ TOOL_VERSIONS := $(shell gatesyn --version; laypnr --version; poppy --version; e
 
 # Synthesis takes its settings as words of the form name=value.
 synth_command = $(SYNTH) $(SYNTH_SCRIPT) out=$(1) threads=$(THREADS) "lags=$(LAGS)" effort=$(SYNTH_EFFORT) libs=$(LIB_DIR) \
-	"vt=$(SYNTH_VT)" "rtl=$(RTL_FILES)" "units=$(UNITS)" sdc=$(SDC_FUNC)
+	"vt=$(SYNTH_VT)" "rtl=$(RTL_FILES)" "units=$(UNITS)" sdc=$(SYNTH_SDC) \
+	goal=$(SYNTH_GOAL) tries=$(SYNTH_TRIES) seed=$(SYNTH_SEED)
 
 # The simulator takes a file list, a top, a seed and a thread count. Gate-level
 # runs leave out the cells' timing.
