@@ -8,7 +8,8 @@ SHELL := /bin/bash
 # clone. Create the target of a dangling link so that both cases work.
 BUILD := build
 $(shell [ -L $(BUILD) ] && mkdir -p "$$(readlink -m $(BUILD))")
-STAMPS := $(BUILD)/stamps
+# Each build folder keeps its stamps inside, so that a second folder
+# (SYNTH_DIR, FLOW_OUT) never reads or rewrites the stamps of another.
 SYNTH_DIR := $(BUILD)/synth
 NETLIST := $(SYNTH_DIR)/mendon.v
 
@@ -17,8 +18,15 @@ NETLIST := $(SYNTH_DIR)/mendon.v
 LAGS ?=
 RTL_FILES = $(filter %_pkg.sv,$(sort $(wildcard rtl/*.sv))) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 UNIT_MODULES = $(filter $(basename $(notdir $(RTL_FILES))),ingress control beamformer align_buffer interpolator rotator combiner correlator estimator)
-SDC_FUNC := constraints/func.sdc
+# The layout closes the 1.6 GHz grade, and its SDC is the one that the flow
+# reads. Synthesis may aim at another period (SYNTH_SDC).
+SDC_FUNC := constraints/func_1600.sdc
+SDC_FUNC_1440 := constraints/func.sdc
 SDC_SHIFT := constraints/shift.sdc
+# Synthesized for 625 ps, release 1.2's RTL filled 64.3% of the core when
+# placed, over the floorplan's band; synthesized for 694 ps and placed at
+# 625 ps, it filled 63.4% and missed by 1.1 ps (trial runs 26a and 26b).
+SYNTH_SDC ?= $(SDC_FUNC_1440)
 SDC_HELPER := /opt/signoff/sdc.tcl
 
 # SYNTHESIS
@@ -27,23 +35,29 @@ LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 SYNTH_VT ?= RVT LVT SLVT
 SYNTH_LIBS = $(foreach vt,$(SYNTH_VT),$(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)_SS_nldm_2*)) $(LIB_DIR)/fakeram_256x64.lib
 SYNTH_EFFORT ?= high
+# Goal, number of builds from other seeds (the best by synthesis's estimate
+# stands) and first seed; empty keeps synthesis's defaults.
+SYNTH_GOAL ?=
+SYNTH_TRIES ?= 4
+SYNTH_SEED ?=
 # The netlist is flat. UNITS keeps those modules apart, for a count by unit only,
 # because the borders cost timing.
 UNITS ?=
-SYNTH_SETTINGS = lags=$(LAGS) vt=$(SYNTH_VT) effort=$(SYNTH_EFFORT) units=$(UNITS) threads=$(THREADS) $(TOOL_VERSIONS)
+SYNTH_SETTINGS = lags=$(LAGS) vt=$(SYNTH_VT) effort=$(SYNTH_EFFORT) goal=$(SYNTH_GOAL) tries=$(SYNTH_TRIES) \
+                 seed=$(SYNTH_SEED) units=$(UNITS) threads=$(THREADS) $(TOOL_VERSIONS)
 
-.PHONY: signoff-1.2 all synth synth-units floorplan place early early-synth bench views-rebuilt check model gate gate-fault clock-skew-fault ci signoff clean FORCE
+.PHONY: signoff-1.3 all synth synth-units floorplan place early early-synth bench views-rebuilt check model gate gate-fault clock-skew-fault ci signoff clean FORCE
 all: synth
 
 synth: $(NETLIST)
 
 synth-units:
-	$(MAKE) synth UNITS="$(UNIT_MODULES)" SYNTH_DIR=$(SYNTH_DIR)/units STAMPS=$(STAMPS)/units
+	$(MAKE) synth UNITS="$(UNIT_MODULES)" SYNTH_DIR=$(SYNTH_DIR)/units
 
-$(STAMPS)/synth: FORCE
-	@scripts/stamp.sh $@ '$(SYNTH_SETTINGS)' $(RTL_FILES) $(SDC_FUNC) $(SDC_HELPER) $(SYNTH_SCRIPT) tools/tools.mk $(SYNTH_LIBS)
+$(SYNTH_DIR)/synth.stamp: FORCE
+	@scripts/stamp.sh $@ '$(SYNTH_SETTINGS)' $(RTL_FILES) $(SYNTH_SDC) $(SDC_HELPER) $(SYNTH_SCRIPT) tools/tools.mk $(SYNTH_LIBS)
 
-$(NETLIST): $(STAMPS)/synth
+$(NETLIST): $(SYNTH_DIR)/synth.stamp
 	mkdir -p $(SYNTH_DIR)
 	$(call synth_command,$(SYNTH_DIR)) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	cat $(SYNTH_DIR)/results.txt $(SYNTH_DIR)/vt.txt
@@ -67,7 +81,10 @@ include scripts/power.mk
 
 # SIGN-OFF
 SIGNOFF := signoff
-SIGNOFF_CONFIG := signoff/mendon.toml
+# The main line is signed off at both speed grades on one layout: the level
+# mendon_1600 at 625 ps and the level mendon at 694 ps.
+SIGNOFF_CONFIG := signoff/mendon_1600.toml
+SIGNOFF_CONFIG_1440 := signoff/mendon.toml
 SIGNOFF_JOBS ?= $(THREADS)
 
 early: place
@@ -82,6 +99,7 @@ bench:
 # The committed views against the ones just built.
 views-rebuilt: views
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only rebuilt --out $(BUILD)/signoff_rebuilt
+	$(SIGNOFF) run $(SIGNOFF_CONFIG_1440) -j $(SIGNOFF_JOBS) --only rebuilt --out $(BUILD)/signoff_rebuilt_1440
 
 # FLOW GATE
 # Negative slack or router violations fail CI unless signoff/pending lists them.
@@ -99,8 +117,9 @@ gate-fault: place
 	sed 's/^worst slack max .*/worst slack max -5.0/' $(BUILD)/flow/place/place.log > $(BUILD)/flow/fault/place_negative.log
 	! python3 scripts/flow_gate.py --pending /dev/null --place-log $(BUILD)/flow/fault/place_negative.log
 
-check:
+check: check-levels
 	$(SIGNOFF) validate $(SIGNOFF_CONFIG)
+	$(SIGNOFF) validate $(SIGNOFF_CONFIG_1440)
 	$(SIGNOFF) lock
 
 model:
@@ -113,14 +132,16 @@ CI_TARGETS = check model bench synth place check-floorplan check-floorplan-fault
              pin-table-fault dump-window-fault
 include scripts/ci.mk
 
-# Everything from a clean checkout to the whole sign-off run of the main line,
-# release 1.2, with the checks of our own that it does not make, and the
-# rebuild and sign-off of releases 1.0 and 1.1 from their release commits.
-signoff: signoff-1.2 release-1.0 release-1.1
+# Everything from a clean checkout: the whole sign-off of the main line,
+# release 1.3, at both speed grades on its one layout, with the checks of our
+# own that sign-off does not make, then the rebuild and sign-off of releases
+# 1.2, 1.1 and 1.0 from their release commits.
+signoff: signoff-1.3 release-1.2 release-1.1 release-1.0
 
-signoff-1.2: final views check-floorplan xcheck scan-shift slvt-share equiv lef-compare
+signoff-1.3: final views check-floorplan check-levels xcheck scan-shift slvt-share equiv lef-compare
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG_1440) -j $(THREADS)
 	$(MAKE) --no-print-directory views-check manifest RUN="make signoff"
 
 clean:
-	rm -rf $(STAMPS) $(SYNTH_DIR) $(BUILD)/flow $(BUILD)/signoff_early $(BUILD)/signoff_early_synth $(BUILD)/signoff_bench
+	rm -rf $(SYNTH_DIR) $(BUILD)/flow $(BUILD)/signoff_early $(BUILD)/signoff_early_synth $(BUILD)/signoff_bench

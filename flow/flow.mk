@@ -16,7 +16,7 @@ SDC_FUNC     ?= constraints/func.sdc
 SDC_SHIFT    ?= constraints/shift.sdc
 SDC_HELPER   ?= /opt/signoff/sdc.tcl
 FLOW_OUT     ?= build/flow
-FLOW_STAMPS  ?= build/stamps/flow
+FLOW_STAMPS  ?= $(FLOW_OUT)/stamps
 PLACED_DEF   ?= $(FLOW_OUT)/place/place.def
 
 corner_libs = $(foreach vt,RVT LVT SLVT,\
@@ -242,3 +242,34 @@ macro-paths: $(MACRO_PATHS_DB)
 	done
 	mv $(MACRO_PATHS).tmp $(MACRO_PATHS)
 	cat $(MACRO_PATHS)
+
+# FAILING ENDPOINTS
+# Setup endpoints under ENDPOINT_THRESHOLD (ps), by unit, register and start
+# pin, of a placed database, or of a routed one with its SPEF.
+ENDPOINTS_DB        ?= $(FLOW_OUT)/place/place.odb
+ENDPOINTS_SPEF      ?=
+ENDPOINT_THRESHOLD  ?= 0
+ENDPOINTS_REPORT    ?= $(basename $(ENDPOINTS_DB))_failing.txt
+
+.PHONY: failing-endpoints
+
+failing-endpoints: $(ENDPOINTS_DB) scripts/failing_endpoints.tcl scripts/failing_endpoints.py
+	DB=$(ENDPOINTS_DB) SPEF=$(ENDPOINTS_SPEF) THRESHOLD=$(ENDPOINT_THRESHOLD) TABLE=$(ENDPOINTS_REPORT:.txt=.tsv) \
+	    $(PIN) $(PNR) -log $(ENDPOINTS_REPORT:.txt=.log) scripts/failing_endpoints.tcl > /dev/null
+	$(PYTHON) scripts/failing_endpoints.py $(ENDPOINTS_REPORT:.txt=.tsv) > $(ENDPOINTS_REPORT)
+	cat $(ENDPOINTS_REPORT)
+
+# PORT PATHS
+# The worst path from each packet, reset and enable input and to each output
+# group, at SS on the flow's extraction, for the run records.
+PORT_PATHS_DB   ?= $(FLOW_OUT)/final/final.odb
+PORT_PATHS_SPEF ?= $(FLOW_OUT)/final/final.spef
+PORT_PATHS      ?= $(FLOW_OUT)/final/port_paths.rpt
+
+.PHONY: port-paths
+
+port-paths: $(PORT_PATHS_DB) scripts/port_paths.tcl
+	DB=$(PORT_PATHS_DB) SPEF=$(PORT_PATHS_SPEF) CORNER_LIBS="$(LIB_FILES)" REPORT=$(PORT_PATHS).tmp \
+	    $(PIN) $(PNR) -log $(PORT_PATHS:.rpt=.log) scripts/port_paths.tcl > /dev/null
+	mv $(PORT_PATHS).tmp $(PORT_PATHS)
+	cat $(PORT_PATHS)

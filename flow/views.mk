@@ -11,12 +11,13 @@ views-commit: $(addprefix $(VIEWS)/,$(COMMITTED_VIEWS))
 	cp $^ $(VIEW_DIR)/
 
 # MANIFEST
-# RUN names the sign-off run that passed this layout. The manifest lists what
-# is there and builds nothing, so a missing view stops it.
+# RUN names the sign-off run that passed this layout, at both speed grades.
+# The manifest lists what is there and builds nothing, so a missing view stops it.
 RUN            ?=
-SIGNOFF_RUN    ?= build/signoff/mendon
+VIEW_LEVELS    ?= mendon_1600 mendon
+SIGNOFF_RUNS   ?= $(addprefix build/signoff/,$(VIEW_LEVELS))
 HANDOFF_FILES   = $(FLOW_OUT)/final/final.gds $(VIEW_FILES)
-VIEW_MANIFEST   = $(PYTHON) scripts/view_manifest.py --report $(SIGNOFF_RUN)/report.json \
+VIEW_MANIFEST   = $(PYTHON) scripts/view_manifest.py --report $(addsuffix /report.json,$(SIGNOFF_RUNS)) \
                   --layout $(FLOW_OUT)/final/final.def $(FLOW_OUT)/final/final.gds
 VIEW_FAULT      = $(VIEWS)/fault
 
@@ -32,7 +33,8 @@ manifest-fault:
 	grep -q "mendon.lef is missing" $(VIEW_FAULT)/manifest.txt
 
 # VIEW CHECK
-# The view leaves out the BUFx2 that sign-off puts on clk and on every input,
+# The views serve both speed grades, and are checked against the sign-off
+# timing of each. The view leaves out the BUFx2 that sign-off puts on clk and on every input,
 # and sign-off launches inputs from its reference register's late arrival,
 # while the budgets count from the mean. On the signed-off layout this made
 # the view 6 to 33 ps faster than sign-off, group by group, most at scan_en,
@@ -42,32 +44,32 @@ manifest-fault:
 VIEW_TOLERANCE ?= 5
 SUPPLY_LAYER   ?= M9
 CHECK_VIEWS = $(PYTHON) scripts/check_views.py --settings flow/settings.tcl --pins flow/pin_order.txt \
-              --rtl rtl/mendon.sv --config signoff/mendon.toml --timing $(SIGNOFF_RUN)/timing \
+              --rtl rtl/mendon.sv --config signoff/$(1).toml --timing build/signoff/$(1)/timing \
               --tolerance $(VIEW_TOLERANCE) --supply-layer $(SUPPLY_LAYER) \
               --liberty $(VIEW_DIR)/mendon_ss.lib --fast-liberty $(VIEW_DIR)/mendon_ff.lib --lef
 
 views-check:
-	$(CHECK_VIEWS) $(VIEW_DIR)/mendon.lef
+	$(foreach level,$(VIEW_LEVELS),$(call CHECK_VIEWS,$(level)) $(VIEW_DIR)/mendon.lef &&) true
 
 views-check-fault:
 	mkdir -p $(VIEW_FAULT)
 	$(PYTHON) tests/faults/swap_view_pins.py $(VIEW_DIR)/mendon.lef $(VIEW_FAULT)/mendon.lef
-	! $(CHECK_VIEWS) $(VIEW_FAULT)/mendon.lef > $(VIEW_FAULT)/check.txt
+	! $(call CHECK_VIEWS,$(firstword $(VIEW_LEVELS))) $(VIEW_FAULT)/mendon.lef > $(VIEW_FAULT)/check.txt
 	cat $(VIEW_FAULT)/check.txt
 	grep -q "^pins .*FAIL" $(VIEW_FAULT)/check.txt
 
-# PINS AND OUTLINE OF RELEASE 1.1
-# The chip takes release 1.2 as a drop-in for 1.1, so the committed LEF must
-# keep 1.1's outline and every pin shape. The reference comes from the
-# release commit in the repository's history.
-LEF_REFERENCE   = $(VIEWS)/release_1_1.lef
+# PINS AND OUTLINE OF RELEASE 1.2
+# The chip takes release 1.3 as a drop-in for 1.2, and 1.2 for 1.1, so the
+# committed LEF must keep 1.2's outline and every pin shape. The reference
+# comes from the release commit in the repository's history.
+LEF_REFERENCE   = $(VIEWS)/release_1_2.lef
 COMPARE_LEF     = $(PYTHON) scripts/compare_lef.py $(LEF_REFERENCE)
 
 .PHONY: lef-compare lef-compare-fault
 
 $(LEF_REFERENCE):
 	mkdir -p $(VIEWS)
-	git show $(RELEASE_COMMIT.1.1):views/done_packet/mendon.lef > $@.tmp
+	git show $(RELEASE_COMMIT.1.2):views/mendon.lef > $@.tmp
 	mv $@.tmp $@
 
 lef-compare: $(LEF_REFERENCE)

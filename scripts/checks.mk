@@ -125,3 +125,24 @@ equiv-fault: $(EQUIV_STAGES)/done
 	$(CHECK_PYTHON) tests/faults/break_gate.py $(CHECK_NETLIST) $(EQUIV_FAULT)/broken.v
 	$(call equiv_command,$(EQUIV_FAULT)/broken.v,$(EQUIV_FAULT))
 	test "$$(cat $(EQUIV_FAULT)/exit)" = 1
+
+# SPEED GRADES
+# The 1.6 GHz grade's SDC, design description and configuration differ from
+# the 1.44 GHz grade's only in the period and what follows from it.
+LEVEL_FAULT   = $(CHECKS)/levels_fault
+CHECK_LEVELS  = $(CHECK_PYTHON) scripts/check_levels.py --period-ps 625 \
+                --design design.json design_1600.json --config signoff/mendon.toml signoff/mendon_1600.toml
+
+.PHONY: check-levels check-levels-fault
+
+check-levels:
+	$(CHECK_LEVELS) --sdc constraints/func.sdc constraints/func_1600.sdc
+
+# A copy of the 1.6 GHz SDC with a packet budget of 340 ps must fail.
+check-levels-fault:
+	mkdir -p $(LEVEL_FAULT)
+	sed 's/-max 350 $$packet_inputs/-max 340 $$packet_inputs/' constraints/func_1600.sdc > $(LEVEL_FAULT)/func_1600.sdc
+	! cmp -s constraints/func_1600.sdc $(LEVEL_FAULT)/func_1600.sdc
+	! $(CHECK_LEVELS) --sdc constraints/func.sdc $(LEVEL_FAULT)/func_1600.sdc > $(LEVEL_FAULT)/check.txt
+	cat $(LEVEL_FAULT)/check.txt
+	grep -q "^sdc .*FAIL" $(LEVEL_FAULT)/check.txt

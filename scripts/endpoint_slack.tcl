@@ -54,6 +54,27 @@ foreach pin [get_fanout -from $clone_outputs -endpoints_only -flat] {
 puts "enable clones: [llength $clone_inputs] registers"
 worst_setup enable $enable_pins
 
+# The group's worst above may start anywhere, a packet port for one. The worst
+# path that starts at a clone names the enable's own budget.
+set clone_clocks {}
+foreach pin $clone_inputs {
+    foreach clock_pin [get_pins -of_objects [get_cells -of_objects $pin] -filter "is_clock"] {
+        lappend clone_clocks $clock_pin
+    }
+}
+set from_clones [find_timing_paths -from $clone_clocks -to $enable_pins -path_delay max -group_path_count 1]
+if {[llength $from_clones] == 0} {
+    puts [format "%-10s no path from the clones" enable_from_clones]
+    set failed 1
+} else {
+    set path [lindex $from_clones 0]
+    set slack [get_property $path slack]
+    puts [format "%-10s endpoints %5d  worst setup slack %7.1f ps  at %s  from %s" enable_from_clones \
+        [llength $enable_pins] $slack [get_full_name [get_property $path endpoint]] \
+        [get_full_name [get_property $path startpoint]]]
+    if {$slack < $min_slack} { set failed 1 }
+}
+
 # BROADCAST GROUP
 set broadcast_pins {}
 foreach inst [get_cells -hierarchical *] {

@@ -13,16 +13,12 @@ MACRO = re.compile(r"^fakeram")
 TREE_NAME = re.compile(r"^clkbuf_")
 NO_POWER = re.compile(r"^(FILLER|TAPCELL|DECAP)")
 
-# CHANGES OF RELEASE 1.2
-# Each group holds the registers and gates that one change touches.
+# CHANGES OF RELEASE 1.3
+# Each group holds the registers that one change adds or touches.
 CHANGES = [
-    ("macro gates", re.compile(r"^u_buffer_[ab]\.(u_bank\d\.u_ram|u_cg_bank\d\.)")),
-    ("dump gates", re.compile(r"^u_correlator\.(g_lag\[\d+\]\.u_cell\.(dump_[iq]|u_cg_dump\.)|open_left|g_open)"
-                              r"|^u_estimator\.in_[iq]\[")),
-    ("control holds", re.compile(r"^u_control\.(report_fifo|g_report|u_cg_(shadow|command|apply|handover)\."
-                                 r"|(wa_[iq]|wb_[iq]|sh_[ab]|depth_[ab]|interp_phase|nco_freq|nco_phase|comb_shift"
-                                 r"|acc_log|command_slot|command_apply|command_dir|command_period|apply_slot"
-                                 r"|handover_slot)[\[$])")),
+    ("packet ports", re.compile(r"^u_control\.(port_|skid_|queue_|in_(ready|valid|data|last|slot)[\[$]"
+                                r"|out_(valid|data|last|loaded)[\[$]|done_pushed|report_pushed)")),
+    ("output register", re.compile(r"^u_combiner\.out_(valid|[iq])[\[$]")),
 ]
 CLASSES = ["macros, fixed", "macros, Liberty", "flip-flops", "clock tree", "combinational"]
 

@@ -1,17 +1,18 @@
 # EARLIER RELEASES
-# Releases 1.0 and 1.1 are rebuilt exactly as released: each release commit is
+# Releases 1.0, 1.1 and 1.2 are rebuilt exactly as released: each release commit is
 # checked out from this repository's history into a clone of its own under
 # build/, and its own make builds and signs it off there. A clone that stands
 # at another commit, or holds changes, stops the target.
 RELEASE_DIR         := $(BUILD)/releases
 RELEASE_COMMIT.1.0  := eed71c61f706f82927acbbf790f3c0b840b710de
 RELEASE_COMMIT.1.1  := 306079e12c54a8b64b9ee33dde528a2d0e365186
+RELEASE_COMMIT.1.2  := b78e5409f7140b3080f82796b7acc90eae70a02f
 RELEASE_TARGET.1.0  := signoff
 RELEASE_TARGET.1.1  := eco-signoff
-RELEASE_NETLIST.1.1  = $(RELEASE_DIR)/1.1/build/eco/done_packet/synth/mendon.v
-RELEASES            := 1.0 1.1
+RELEASE_TARGET.1.2  := signoff-1.2
+RELEASES            := 1.0 1.1 1.2
 
-.PHONY: $(addprefix release-,$(RELEASES)) $(addprefix release-checkout-,$(RELEASES)) release-1.1-synth
+.PHONY: $(addprefix release-,$(RELEASES)) $(addprefix release-checkout-,$(RELEASES))
 
 $(addprefix release-checkout-,$(RELEASES)): release-checkout-%:
 	@dir=$(RELEASE_DIR)/$*; commit=$(RELEASE_COMMIT.$*); \
@@ -28,7 +29,3 @@ $(addprefix release-checkout-,$(RELEASES)): release-checkout-%:
 # configuration, record and checks.
 $(addprefix release-,$(RELEASES)): release-%: release-checkout-%
 	$(MAKE) -C $(RELEASE_DIR)/$* --no-print-directory $(RELEASE_TARGET.$*)
-
-# The synthesized netlist of release 1.1, as the baseline of the power estimate.
-release-1.1-synth: release-checkout-1.1
-	$(MAKE) -C $(RELEASE_DIR)/1.1 --no-print-directory eco-synth

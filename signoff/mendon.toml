@@ -3,10 +3,15 @@ design = "design.json"
 # Gate simulation of about 80,000 cells and the decks take longer than the defaults allow.
 patience = 3
 
+# A trial's build folders stand in for these with -D synth=... -D flow=...
+[vars]
+synth = "build/synth"
+flow = "build/flow"
+
 [files]
-synth = "build/synth/mendon.v"
-def = "build/flow/final/final.def"
-gds = "build/flow/final/final.gds"
+synth = "$synth/mendon.v"
+def = "$flow/final/final.def"
+gds = "$flow/final/final.gds"
 
 [[mode]]
 name = "func"
@@ -28,15 +33,15 @@ reason = "scan flops are swapped in and stitched into chains after the floorplan
 
 [[rebuilt]]
 committed = "views/mendon.lef"
-built = "build/flow/views/mendon.lef"
+built = "$flow/views/mendon.lef"
 
 [[rebuilt]]
 committed = "views/mendon_ss.lib"
-built = "build/flow/views/mendon_ss.lib"
+built = "$flow/views/mendon_ss.lib"
 
 [[rebuilt]]
 committed = "views/mendon_ff.lib"
-built = "build/flow/views/mendon_ff.lib"
+built = "$flow/views/mendon_ff.lib"
 
 # Release 1.2 recovers the power of 1.1 (149.4 mW in the same workload).
 [[goal]]
