@@ -5,13 +5,16 @@ This note gives what is seen at the ports and registers of ``mendon``: the
 ports, the packet formats, the register map, the reset, and the outcome
 wherever two requests meet on one address or resource. Numbers and formats of
 the datapath are in the specification. The note
-describes release 1.1, and its last section gives where release 1.0 differs.
+describes release 1.3. Releases 1.1 and 1.2 have the same function and differ
+only in the cycle behaviour of the packet ports, as the section "Releases 1.1
+and 1.2" gives, and the last section gives where release 1.0 differs.
 
 Ports
 -----
 
 Every port is synchronous to the rising edge of ``clk``. Budgets are the
 ``func`` mode's, counted from the mean clock arrival at the port registers.
+They are the same in picoseconds at both speed grades (694 and 625 ps).
 
 ======================== === ====== ===== ===========================================
 Port                     Dir Width  Edge  Meaning
@@ -38,10 +41,31 @@ Port                     Dir Width  Edge  Meaning
 Subarray order is ``sub0_i, sub0_q, sub1_i, ... sub3_q``. A word moves on a
 packet port in each cycle in which both valid and ready are high. The modem
 may hold ``pkt_out_ready`` low for any time, and the block may hold
-``pkt_in_ready`` low. ``pkt_in_ready`` comes from a register, so it is low for
-one cycle after every header and every last word that the block takes. Neither valid depends on the other side's ready. Once
+``pkt_in_ready`` low. Neither valid depends on the other side's ready. Once
 ``pkt_out_valid`` is high it stays high, with the same word and last bit,
 until the word is taken.
+
+Packet port timing
+------------------
+
+Each packet input is taken by a port register in every cycle. A word that
+moves at an edge reaches the parser in the next cycle, or waits behind older
+words in a skid buffer of two words. The parser takes one word in each cycle,
+except while a READ's response is being queued and in the cycle that judges an
+APPLY or HANDOVER. ``pkt_in_ready`` comes from a register, and is high while
+the skid buffer can hold the word of the current cycle and one more, whatever
+the parser does. So while the parser takes words, ``pkt_in_ready`` stays high,
+and words move in every cycle in which the modem offers one. When the parser
+stops, up to two more words are taken and wait, and ``pkt_in_ready`` is low
+until the buffer drains.
+
+The output arbiter queues whole words, up to two ahead of the output register,
+which drives ``pkt_out_data``, ``pkt_out_last`` and ``pkt_out_valid``.
+``pkt_out_ready`` only chooses whether that register holds or takes the next
+word. A word is *queued* when it enters the queue, and *loaded for sending*
+when it enters the output register; a DONE or a report is sent once its last
+word has been loaded for sending, and control learns of it one cycle later.
+With ``pkt_out_ready`` high, one word moves in every cycle.
 
 Output samples
 --------------
@@ -145,8 +169,8 @@ Address   Name       Access Reset     Fields
 
 STATUS bit 1 is high from the acceptance of a HANDOVER until wb reaches its
 target. Bit 3 rises at the edge at which bit 1 falls, and stays high until
-the last word of that handover's DONE has been loaded for sending (it then
-stands on ``pkt_out_data``). Bit 2 is set once the input slot counter has
+the cycle after the last word of that handover's DONE has been loaded for
+sending (it then stands on ``pkt_out_data``). Bit 2 is set once the input slot counter has
 reached FILL since the reset. The crossfade weight is sampled from the
 combiner and may lag it by a few cycles. ``update busy`` is high from the
 acceptance of an APPLY until its strobe has passed the combiner.
@@ -160,8 +184,9 @@ when wb reaches its target, or at slot N itself when wb already has the
 target. Control learns of the end from the combiner's handover-done pulse,
 which it takes in any cycle, and queues the handover's DONE packet. A command
 takes effect only when its packet is well formed. The slot counter that
-"late" refers to is the SLOT register at the cycle in which the command's last
-word is accepted.
+"late" refers to is the SLOT register at the cycle in which the parser takes the
+command's last word (Packet port timing), one cycle after the word moves on
+the port, or later by the cycles that it waits in the skid buffer.
 
 An APPLY is refused when an earlier APPLY is still busy, when N is not a
 multiple of four, when N is late (N - SLOT, as a signed 32-bit number, is less
@@ -173,7 +198,7 @@ nothing and adds one to the refused count.
 
 The refusal during the DONE keeps the handover's slot, direction and period
 registers still until the DONE has loaded the last of them, because its words
-are read from those registers as they are loaded (design review, R11).
+are read from those registers as they are queued (design review, R11).
 
 Conflicts and order
 -------------------
@@ -212,9 +237,10 @@ Conflicts and order
    * - Report FIFO full (4 reports, the one being sent included)
      - the new report is dropped; dropped reports +1
    * - Any packet after a READ
-     - after the READ's header is taken, ``pkt_in_ready`` stays low until the
-       whole response has been loaded for sending, so no later packet can
-       change what it reads
+     - after the READ's header is taken, the parser takes no later word until
+       the whole response has been queued (each word is read as it is queued),
+       so no later packet can change what it reads; up to two later words
+       wait in the skid buffer meanwhile
    * - READ of a shadow register
      - returns the shadow value, not the one in force
    * - HANDOVER to the weight that wb already has
@@ -222,8 +248,8 @@ Conflicts and order
    * - HANDOVER while a DONE waits
      - refused +1, and the DONE names the handover that ended
    * - HANDOVER while a DONE is being sent
-     - refused +1 up to the cycle in which the DONE's last word has been
-       loaded for sending
+     - refused +1 up to the cycle after the one in which the DONE's last word
+       has been loaded for sending
    * - Handover-done pulse in an enable gap (``sample_en`` low)
      - the pulse is taken and the DONE is queued, and STATUS bits 1 and 3
        change, as in an enabled cycle
@@ -263,6 +289,24 @@ reset ends after edge c0 + 2.
 Reset returns every register to the value in the table, empties the report
 FIFO, drops a waiting DONE, stops any handover (wb returns to 0) and any
 update, and clears the counts.
+
+Releases 1.1 and 1.2
+--------------------
+
+Releases 1.1 and 1.2 differ from this note in their packet port timing alone:
+
+* The parser's register takes each word at the edge at which it moves, with
+  no port register and no skid buffer. ``pkt_in_ready`` is low for one cycle
+  after every header and every last word that the block takes, and stays low
+  from a READ's header until its whole response has been loaded for sending.
+* The arbiter loads the output register directly, with no queue, so a READ
+  response is read as each word is loaded for sending.
+* The SLOT that "late" refers to is the one in the cycle in which the
+  command's last word moves on the port.
+* The hold of ``pkt_in_ready``, ``pkt_out_valid`` and ``out_valid`` in reset
+  is a gate after the port register of ``rst_n``, with the same cycle
+  behaviour at the pins as the registers of release 1.3 that take ``rst_n``
+  directly.
 
 Release 1.0
 -----------

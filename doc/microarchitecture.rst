@@ -59,8 +59,11 @@ Clone   Region
 The reset leaves follow the same numbering. The reset tree is the port
 register ``rst_n_q``, one middle register and the twelve leaves, so the
 internal reset ends after edge c0 + 2 (interface specification, Reset).
-``mendon`` ANDs ``pkt_in_ready``, ``pkt_out_valid`` and ``out_valid`` with
-``rst_n_q``.
+Release 1.3 holds ``pkt_in_ready``, ``pkt_out_valid`` and ``out_valid`` low
+in the meantime by their own registers (``u_control.in_ready``,
+``u_control.out_valid``, ``u_combiner.out_valid``), which take the ``rst_n``
+pin into their data input; ``u_combiner.out_i`` and ``out_q`` take it with
+``out_valid``. Releases 1.1 and 1.2 ANDed those outputs with ``rst_n_q``.
 
 The tag bus
 -----------
@@ -138,18 +141,46 @@ status                combiner, control        wb, fading, apply and handover
 shadow settings       control, units           the writable registers
 ==================== ======================== =================================
 
+Packet input
+------------
+
+Release 1.3 takes ``pkt_in_valid``, ``pkt_in_data`` and ``pkt_in_last`` into
+``port_valid``, ``port_data`` and ``port_last`` in every cycle, and
+``port_ready`` keeps the ``pkt_in_ready`` of that cycle, so ``port_valid &&
+port_ready`` marks a word that moved at the last edge. The parser's register
+(``in_valid``, ``in_data``, ``in_last``, ``in_slot``) takes the oldest waiting
+word at each edge at which the parser's next state is neither READ nor
+COMMAND: from the skid buffer if it holds one, else straight from the port
+registers. A word that the parser cannot take goes into the skid buffer, two
+entries with a count and a head pointer. ``in_ready`` is set for the next
+cycle only if the entries after this edge plus the word that may move in this
+cycle come to at most one; so at most two words arrive after the parser
+stops, and the assertion ``skid_bound`` holds that the buffer never takes a
+third. In releases 1.1 and 1.2 the parser's register took the word at the pin
+and ``in_ready`` dropped for a cycle after every header and last word.
+
 Packet output
 -------------
 
 Control sends every packet through one output register, which drives
-``pkt_out_data``, ``pkt_out_valid`` and ``pkt_out_last`` and loads whenever it
-is empty or the modem takes its word. A two-bit send state machine chooses
-the word that each load takes:
+``pkt_out_data``, ``pkt_out_valid`` and ``pkt_out_last`` and takes the head of
+an output queue whenever it is empty or the modem takes its word. In release
+1.3 the arbiter pushes whole words into that queue of two entries, whenever
+fewer than two wait, and the queue learns that the output register took its
+head from ``out_loaded``, a registered copy of that load, a cycle later; while
+``out_loaded`` is high the head is the entry after the one that it names.
+Each entry also carries whether its word ends a report or a DONE, so the
+report FIFO's pop and the DONE-waiting flag's clear follow the load of that
+last word into the output register a cycle later, as they followed the load
+itself in 1.2. ``report_pushed`` and ``done_pushed`` keep the arbiter from
+starting the same report or DONE twice meanwhile, and the arbiter reads the
+report after the one whose last word waits. A two-bit send state machine
+chooses the word that each push takes:
 
 ==== ========= ==============================================================
 Code  State     Words loaded
 ==== ========= ==============================================================
-0     idle      the header of the next packet, or no word (valid low)
+0     idle      the header of the next packet, or no word
 1     response  one register per word from the read mux
 2     report    the four words of the report FIFO's head
 3     done      the handover slot, then direction and period
@@ -161,7 +192,7 @@ FIFO holds one. Release 1.0 leaves code 3 unused.
 
 The DONE-waiting flag is one flop on ``clk``, because the handover-done pulse
 can stand in a gap. The pulse sets it, and the load of the DONE's last word
-into the output register clears it, as does reset. STATUS bit 3 reads the
+into the output register clears it a cycle later, as does reset. STATUS bit 3 reads the
 flag. The DONE's words come straight from the handover slot, direction and
 period registers, so the HANDOVER refusal gains the flag as a third term
 beside handover busy and late, and those registers cannot change before the

@@ -1,6 +1,7 @@
 // Crossfade combiner of the aligned beams, with the output register.
 module combiner (
   input  logic clk, en, rst, test_en,
+  input  logic rst_n,                     // the reset pin itself, for the output register
   input  logic [7:0] a_i, a_q,
   input  logic [7:0] b_i, b_q,
   input  logic [5:0] tag_in,
@@ -197,15 +198,19 @@ module combiner (
   end
 
   // OUTPUT REGISTER AND STROBES
-
+  // The output register takes the reset pin itself, so that out_valid falls,
+  // and the output reads zero, in the cycle after the first edge that samples
+  // rst_n low, before the units' own reset has arrived.
   logic take;
+  logic give;
 
   assign take = en && !rst && fill_3;
+  assign give = take && rst_n;
 
   always_ff @(posedge clk) begin
-    out_valid <= take;
-    out_i <= take ? result_i : '0;
-    out_q <= take ? result_q : '0;
+    out_valid <= give;
+    out_i <= give ? result_i : '0;
+    out_q <= give ? result_q : '0;
     apply_done <= en && !rst && apply_2;
     ho_done <= en && !rst && active && reached;
   end

@@ -1,6 +1,7 @@
 // Packet parser, register map, slot counter and report path.
 module control #(parameter int LAGS = 64) (
   input  logic clk, en, rst, test_en,
+  input  logic rst_n,                     // the reset pin itself, for the handshake outputs' registers
   input  logic [31:0] pkt_in_data, input logic pkt_in_valid, pkt_in_last, output logic pkt_in_ready,
   output logic [31:0] pkt_out_data, output logic pkt_out_valid, pkt_out_last, input logic pkt_out_ready,
   output logic [5:0] tag,
@@ -26,6 +27,9 @@ module control #(parameter int LAGS = 64) (
   localparam int FILL = 8320;
   localparam int DEPTH_MAX = 8160;
   localparam int LATE_LIMIT = 64;
+  localparam logic [1:0] END_NONE = 2'd0;
+  localparam logic [1:0] END_REPORT = 2'd1;
+  localparam logic [1:0] END_DONE = 2'd2;
 
   typedef enum logic [2:0] {
     PARSE_HEADER,
@@ -77,12 +81,29 @@ module control #(parameter int LAGS = 64) (
   send_state_t send_state_next;
 
   logic in_ready;
-  logic in_accept;
-  logic in_valid;                         // word waiting in the input register
+  logic in_valid;                         // word in the parser's register
   logic [31:0] in_data;
   logic in_last;
-  logic [31:0] in_slot;                   // SLOT when the word was accepted
+  logic [31:0] in_slot;                   // SLOT when the parser took the word
   logic in_ready_next;
+
+  logic port_valid;                       // the packet inputs, a cycle after the pins
+  logic [31:0] port_data;
+  logic port_last;
+  logic port_ready;                       // pkt_in_ready in the cycle of port_valid
+  logic port_word;                        // a word was taken in the last cycle
+  logic [1:0] skid_count;
+  logic skid_head;                        // the older entry
+  logic [1:0][31:0] skid_data;
+  logic [1:0] skid_last;
+  logic skid_push;
+  logic skid_pop;
+  logic [1:0] skid_after;                 // entries after this edge
+  logic word_waiting;                     // a word in the skid buffer or the port registers
+  logic [31:0] word_data;
+  logic word_last;
+  logic parser_open;                      // the parser can take a word at this edge
+  logic parser_take;
 
   logic [31:0] slot;
   logic [31:0] slot_next;
@@ -105,7 +126,8 @@ module control #(parameter int LAGS = 64) (
   logic [31:0] handover_slot;
   logic handover_busy;
   logic done_waiting;                     // DONE queued or being sent
-  logic done_sent;
+  logic done_sent;                        // its last word has been loaded for sending
+  logic done_pushed;                      // its last word is in the output queue
 
   logic [7:0] header_opcode;
   logic [7:0] header_address;
@@ -159,47 +181,110 @@ module control #(parameter int LAGS = 64) (
   logic [2:0] report_count;
   logic report_push;
   logic report_full;
-  logic report_pop;
+  logic report_pop;                       // the head report's last word has been loaded for sending
+  logic report_pushed;                    // the head report's last word is in the output queue
+  logic reports_unsent;
 
   logic out_valid;
   logic [31:0] out_data;
   logic out_last;
-  logic out_load;
+  logic out_advance;                      // the output register takes the queue's head
+  logic out_loaded;                       // it took a word at the last edge
+  logic [1:0] queue_count;                // words pushed and not yet seen loaded
+  logic queue_head;
+  logic queue_tail;
+  logic [1:0][31:0] queue_data;
+  logic [1:0] queue_last;
+  logic [1:0] queue_left;                 // words not yet loaded
+  logic head_valid;
+  logic [31:0] head_data;
+  logic head_last;
+  logic push;                             // the arbiter's word enters the queue
+  logic [1:0] next_end;                   // the word ends a report or a DONE
+  logic [1:0][1:0] queue_end;
+  logic [1:0] loaded_end;                 // what the word that the output register took ends
   logic next_valid;
   logic [31:0] next_data;
   logic next_last;
   logic [4:0] send_index;                 // data word of the packet in progress, from 1
 
-  // INPUT REGISTER
-  assign in_accept = pkt_in_valid && in_ready;
+  // PORT REGISTERS
+  // Each packet input is taken by a bare register beside its pin in every cycle,
+  // with a copy of the ready that the pin showed, so that no logic stands
+  // between the pins and their first registers. A word taken at an edge is
+  // seen here in the cycle after it.
+  always_ff @(posedge clk) begin
+    port_valid <= pkt_in_valid;
+    port_data <= pkt_in_data;
+    port_last <= pkt_in_last;
+    port_ready <= in_ready;
+  end
 
+  assign port_word = port_valid && port_ready;
+
+  // SKID BUFFER
+  // pkt_in_ready is decided a cycle ahead and each word is seen a cycle after it
+  // is taken, so up to two words may come after the parser stops taking them.
+  // They wait here, oldest first.
+  assign word_waiting = skid_count != 2'd0 || port_word;
+  assign word_data = skid_count != 2'd0 ? skid_data[skid_head] : port_data;
+  assign word_last = skid_count != 2'd0 ? skid_last[skid_head] : port_last;
+
+  // The parser takes a word in every cycle but while a read response is being
+  // loaded and in the cycle that judges a command, as in release 1.2.
+  assign parser_open = parse_state_next != PARSE_READ && parse_state_next != PARSE_COMMAND;
+  assign parser_take = parser_open && word_waiting;
+  assign skid_pop = parser_take && skid_count != 2'd0;
+  assign skid_push = port_word && !(parser_take && skid_count == 2'd0);
+  assign skid_after = skid_count + {1'b0, skid_push} - {1'b0, skid_pop};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      skid_count <= '0;
+      skid_head <= 1'b0;
+    end else begin
+      skid_count <= skid_after;
+      if (skid_pop) begin
+        skid_head <= !skid_head;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (skid_push) begin
+      skid_data[skid_head ^ skid_count[0]] <= port_data;
+      skid_last[skid_head ^ skid_count[0]] <= port_last;
+    end
+  end
+
+  skid_bound: assert property (@(posedge clk) disable iff (rst) (skid_count == 2'd2 && !skid_pop) |-> !skid_push);
+
+  // PARSER'S REGISTER
   always_ff @(posedge clk) begin
     if (rst) begin
       in_valid <= 1'b0;
     end else begin
-      in_valid <= in_accept;
+      in_valid <= parser_take;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (in_accept) begin
-      in_data <= pkt_in_data;
-      in_last <= pkt_in_last;
+    if (parser_take) begin
+      in_data <= word_data;
+      in_last <= word_last;
       in_slot <= slot;
     end
   end
 
-  // Ready drops for one cycle after every header and every last word, because the parser
-  // only learns what such a word means in the cycle after it was taken.
-  assign in_ready_next = !(in_accept && (pkt_in_last || (parse_state == PARSE_HEADER && !in_valid)))
-                         && parse_state_next != PARSE_READ && parse_state_next != PARSE_COMMAND;
+  // READY
+  // Ready is high only if the skid buffer can hold the word that may be taken
+  // in this cycle and one more, whatever the parser does. The register takes
+  // the reset pin itself, so that ready falls in the cycle after the first edge
+  // that samples rst_n low.
+  assign in_ready_next = {1'b0, skid_after} + {2'd0, in_ready} <= 3'd1;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      in_ready <= 1'b0;
-    end else begin
-      in_ready <= in_ready_next;
-    end
+    in_ready <= rst_n && !rst && in_ready_next;
   end
 
   assign pkt_in_ready = in_ready;
@@ -282,7 +367,7 @@ module control #(parameter int LAGS = 64) (
     apply_accept = 1'b0;
     handover_accept = 1'b0;
     if (parse_state == PARSE_READ) begin
-      if (response_done && out_load) begin
+      if (response_done && push) begin
         parse_state_next = PARSE_HEADER;
       end
     end else if (parse_state == PARSE_COMMAND) begin
@@ -480,7 +565,19 @@ module control #(parameter int LAGS = 64) (
   end
 
   // DONE PACKET
-  assign done_sent = out_load && send_state == SEND_DONE && send_index[1];
+  // A DONE is sent when its last word has been loaded into the output register,
+  // which the output queue tells a cycle later. The arbiter starts it only once.
+  assign done_sent = loaded_end == END_DONE;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      done_pushed <= 1'b0;
+    end else if (push && next_end == END_DONE) begin
+      done_pushed <= 1'b1;
+    end else if (done_sent) begin
+      done_pushed <= 1'b0;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -577,6 +674,20 @@ module control #(parameter int LAGS = 64) (
   // REPORT FIFO
   assign report_push = en && rep_valid;
   assign report_full = report_count == 3'd4;
+  // The report being sent keeps its entry until its last word has been loaded
+  // into the output register; the arbiter starts each report once.
+  assign report_pop = loaded_end == END_REPORT;
+  assign reports_unsent = report_count != {2'd0, report_pushed};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      report_pushed <= 1'b0;
+    end else if (push && next_end == END_REPORT) begin
+      report_pushed <= 1'b1;
+    end else if (report_pop) begin
+      report_pushed <= 1'b0;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -617,7 +728,9 @@ module control #(parameter int LAGS = 64) (
     end
   end
 
-  assign report_head = report_fifo[report_read_pointer];
+  // While the head report's last word waits in the output queue, the arbiter
+  // reads the entry after it.
+  assign report_head = report_fifo[report_read_pointer + {1'b0, report_pushed}];
 
   // REGISTER READ
   always_comb begin
@@ -641,7 +754,6 @@ module control #(parameter int LAGS = 64) (
   end
 
   // OUTPUT ARBITER
-  assign out_load = !out_valid || pkt_out_ready;
 
   always_comb begin
     send_state_next = send_state;
@@ -649,7 +761,7 @@ module control #(parameter int LAGS = 64) (
     next_data = '0;
     next_last = 1'b0;
     response_done = 1'b0;
-    report_pop = 1'b0;
+    next_end = END_NONE;
     case (send_state)
       SEND_RESPONSE: begin
         next_data = read_data;
@@ -663,6 +775,7 @@ module control #(parameter int LAGS = 64) (
       SEND_DONE: begin
         next_data = send_index[1] ? {ho_dir, 15'd0, ho_period} : handover_slot;
         next_last = send_index[1];
+        next_end = send_index[1] ? END_DONE : END_NONE;
         if (send_index[1]) begin
           send_state_next = SEND_IDLE;
         end
@@ -676,7 +789,7 @@ module control #(parameter int LAGS = 64) (
           default: next_data = {16'd0, report_head.dopp};
         endcase
         next_last = send_index[2];
-        report_pop = out_load && send_index[2];
+        next_end = send_index[2] ? END_REPORT : END_NONE;
         if (send_index[2]) begin
           send_state_next = SEND_IDLE;
         end
@@ -686,10 +799,10 @@ module control #(parameter int LAGS = 64) (
         if (parse_state == PARSE_READ) begin
           next_data = {OP_READ_RESP, 3'd0, response_address, 11'd0, response_length};
           send_state_next = SEND_RESPONSE;
-        end else if (done_waiting) begin
+        end else if (done_waiting && !done_pushed) begin
           next_data = {OP_DONE, 8'd0, 16'd2};
           send_state_next = SEND_DONE;
-        end else if (report_count != 3'd0) begin
+        end else if (reports_unsent) begin
           next_data = {OP_REPORT, 8'd0, 16'd4};
           send_state_next = SEND_REPORT;
         end else begin
@@ -699,28 +812,83 @@ module control #(parameter int LAGS = 64) (
     endcase
   end
 
+  // The arbiter moves on with each word that it pushes into the output queue.
   always_ff @(posedge clk) begin
     if (rst) begin
       send_state <= SEND_IDLE;
-      out_valid <= 1'b0;
-      out_data <= '0;
-      out_last <= 1'b0;
-    end else if (out_load) begin
+    end else if (push) begin
       send_state <= send_state_next;
-      out_valid <= next_valid;
-      out_data <= next_data;
-      out_last <= next_last;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (out_load) begin
+    if (push) begin
       if (send_state == SEND_IDLE) begin
         send_index <= 5'd1;
         read_address <= response_address;
       end else begin
         send_index <= send_index + 5'd1;
         read_address <= read_address + 5'd1;
+      end
+    end
+  end
+
+  // OUTPUT QUEUE
+  // Two words wait ahead of the output register. The queue learns that the
+  // register took its head from a registered copy a cycle later, so its head
+  // is the entry after that one while the copy is high.
+  assign queue_left = queue_count - {1'b0, out_loaded};
+  assign head_valid = queue_left != 2'd0;
+  assign head_data = queue_data[queue_head ^ out_loaded];
+  assign head_last = queue_last[queue_head ^ out_loaded];
+  assign loaded_end = out_loaded ? queue_end[queue_head] : END_NONE;
+  assign push = next_valid && queue_left != 2'd2;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      queue_count <= '0;
+      queue_head <= 1'b0;
+      queue_tail <= 1'b0;
+    end else begin
+      queue_count <= queue_left + {1'b0, push};
+      queue_head <= queue_head ^ out_loaded;
+      queue_tail <= queue_tail ^ push;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (push) begin
+      queue_data[queue_tail] <= next_data;
+      queue_last[queue_tail] <= next_last;
+      queue_end[queue_tail] <= next_end;
+    end
+  end
+
+  // OUTPUT REGISTER
+  // pkt_out_ready only chooses between holding this register and advancing it.
+  // Its valid and last bits take the reset pin itself, so that pkt_out_valid
+  // falls, and pkt_out_last is known and low, from the cycle after the first
+  // edge that samples rst_n low.
+  assign out_advance = !out_valid || pkt_out_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || rst) begin
+      out_valid <= 1'b0;
+      out_last <= 1'b0;
+    end else if (out_advance) begin
+      out_valid <= head_valid;
+      out_last <= head_valid && head_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      out_data <= '0;
+      out_loaded <= 1'b0;
+    end else begin
+      out_loaded <= out_advance && head_valid;
+      if (out_advance && head_valid) begin
+        out_data <= head_data;
       end
     end
   end

@@ -5,9 +5,9 @@ module ingress #(parameter int NREG = 12) (
   input  logic [3:0][9:0] sub_i_in, sub_q_in,
   output logic [3:0][9:0] sub_i, sub_q,
   output logic [NREG-1:0] en,
-  output logic rst_n_q,
   output logic [NREG-1:0] rst);
 
+  logic rst_n_q;
   logic rst_mid;
 
   // SUBARRAY PORT REGISTERS

@@ -40,7 +40,6 @@ module mendon #(parameter int LAGS = 72) (
 
   logic [11:0] en;
   logic [11:0] rst;
-  logic rst_n_q;
 
   // SIGNALS
   logic [3:0][9:0] sub_i_in;
@@ -71,8 +70,6 @@ module mendon #(parameter int LAGS = 72) (
   logic [7:0] b_i, b_q;
   logic [5:0] rotator_tag;
 
-  logic [9:0] combiner_out_i, combiner_out_q;
-  logic combiner_out_valid;
   logic [7:0] corr_a_i, corr_a_q, corr_b_i, corr_b_q;
   logic [5:0] corr_tag;
   logic [7:0] wb;
@@ -92,11 +89,6 @@ module mendon #(parameter int LAGS = 72) (
   logic [15:0] rep_phase, rep_dopp;
   logic rep_dvalid;
 
-  logic control_in_ready;
-  logic [31:0] control_out_data;
-  logic control_out_valid;
-  logic control_out_last;
-
   // INGRESS
   assign sub_i_in = {sub3_i, sub2_i, sub1_i, sub0_i};
   assign sub_q_in = {sub3_q, sub2_q, sub1_q, sub0_q};
@@ -110,7 +102,6 @@ module mendon #(parameter int LAGS = 72) (
     .sub_i(sub_i),
     .sub_q(sub_q),
     .en(en),
-    .rst_n_q(rst_n_q),
     .rst(rst));
 
   // CONTROL
@@ -119,13 +110,14 @@ module mendon #(parameter int LAGS = 72) (
     .en(en[EN_CONTROL]),
     .rst(rst[EN_CONTROL]),
     .test_en(scan_en),
+    .rst_n(rst_n),
     .pkt_in_data(pkt_in_data),
     .pkt_in_valid(pkt_in_valid),
     .pkt_in_last(pkt_in_last),
-    .pkt_in_ready(control_in_ready),
-    .pkt_out_data(control_out_data),
-    .pkt_out_valid(control_out_valid),
-    .pkt_out_last(control_out_last),
+    .pkt_in_ready(pkt_in_ready),
+    .pkt_out_data(pkt_out_data),
+    .pkt_out_valid(pkt_out_valid),
+    .pkt_out_last(pkt_out_last),
     .pkt_out_ready(pkt_out_ready),
     .tag(tag),
     .wa_i(wa_i),
@@ -241,12 +233,13 @@ module mendon #(parameter int LAGS = 72) (
     .b_i(b_i),
     .b_q(b_q),
     .tag_in(rotator_tag),
+    .rst_n(rst_n),
     .comb_shift(comb_shift),
     .ho_dir(ho_dir),
     .ho_period(ho_period),
-    .out_i(combiner_out_i),
-    .out_q(combiner_out_q),
-    .out_valid(combiner_out_valid),
+    .out_i(out_i),
+    .out_q(out_q),
+    .out_valid(out_valid),
     .corr_a_i(corr_a_i),
     .corr_a_q(corr_a_q),
     .corr_b_i(corr_b_i),
@@ -292,16 +285,10 @@ module mendon #(parameter int LAGS = 72) (
     .rep_dopp(rep_dopp),
     .rep_dvalid(rep_dvalid));
 
-  // PORT GATING
-  // The units clear two cycles after the port register of rst_n, so the valid
-  // bits and their data are held low by rst_n_q in the meantime.
-  assign out_valid = combiner_out_valid && rst_n_q;
-  assign out_i = rst_n_q ? combiner_out_i : '0;
-  assign out_q = rst_n_q ? combiner_out_q : '0;
-  assign pkt_in_ready = control_in_ready && rst_n_q;
-  assign pkt_out_valid = control_out_valid && rst_n_q;
-  assign pkt_out_data = rst_n_q ? control_out_data : '0;
-  assign pkt_out_last = control_out_last && rst_n_q;
+  // RESET AT THE PORTS
+  // The units clear two cycles after the port register of rst_n. In the
+  // meantime out_valid, pkt_in_ready and pkt_out_valid are held low by their own
+  // registers, which take the rst_n pin itself (combiner and control).
 
   // SCAN
   // The chains are stitched in the layout.
