@@ -24,9 +24,9 @@ proc extract {spef} {
     read_spef -corner ff $spef
 }
 
-# Sign-off's fast corner, with its own minimum-RC extraction, reads hold
-# about 1.5 ps below this one, so hold under the floor is repaired here too.
-set hold_floor 5.0
+# Sign-off's fast corner, with its own minimum-RC extraction, reads hold up
+# to 1.6 ps below this one, so hold under the margin is repaired here too.
+set hold_floor $hold_margin
 
 proc timing_clean {stage} {
     set clean 1

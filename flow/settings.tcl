@@ -85,7 +85,11 @@ set clock_estimate_layer M5
 set clock_ndr_width  {M4:M7 *2}
 set clock_ndr_spacing {M4:M7 *2}
 set clock_gate_cells ICG*
-set hold_margin      10                 ;# ps, at both corners
+# Sign-off's fast corner read hold 0.4 to 1.6 ps below the flow's extraction
+# on the routed layouts of releases 1.1 and 1.2 (runs 15 and 21). The margin
+# over the SDC's 8 ps uncertainty is twice the largest of those differences,
+# rounded up, and the final stage repairs every endpoint under it.
+set hold_margin      4                  ;# ps, at both corners
 set hold_cells       {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 
 # FILL
