@@ -253,7 +253,9 @@ ENDPOINTS_REPORT    ?= $(basename $(ENDPOINTS_DB))_failing.txt
 
 .PHONY: failing-endpoints
 
-failing-endpoints: $(ENDPOINTS_DB) scripts/failing_endpoints.tcl scripts/failing_endpoints.py
+# Reports read a database that exists and build nothing.
+failing-endpoints:
+	test -f $(ENDPOINTS_DB)
 	DB=$(ENDPOINTS_DB) SPEF=$(ENDPOINTS_SPEF) THRESHOLD=$(ENDPOINT_THRESHOLD) TABLE=$(ENDPOINTS_REPORT:.txt=.tsv) \
 	    $(PIN) $(PNR) -log $(ENDPOINTS_REPORT:.txt=.log) scripts/failing_endpoints.tcl > /dev/null
 	$(PYTHON) scripts/failing_endpoints.py $(ENDPOINTS_REPORT:.txt=.tsv) > $(ENDPOINTS_REPORT)
@@ -268,7 +270,8 @@ PORT_PATHS      ?= $(FLOW_OUT)/final/port_paths.rpt
 
 .PHONY: port-paths
 
-port-paths: $(PORT_PATHS_DB) scripts/port_paths.tcl
+port-paths:
+	test -f $(PORT_PATHS_DB)
 	DB=$(PORT_PATHS_DB) SPEF=$(PORT_PATHS_SPEF) CORNER_LIBS="$(LIB_FILES)" REPORT=$(PORT_PATHS).tmp \
 	    $(PIN) $(PNR) -log $(PORT_PATHS:.rpt=.log) scripts/port_paths.tcl > /dev/null
 	mv $(PORT_PATHS).tmp $(PORT_PATHS)
