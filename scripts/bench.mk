@@ -31,3 +31,33 @@ dump-window-fault:
 	! timeout 300 $(CHECK_PIN) $(call sim_command,$(WINDOW_FAULT)/files.f,mendon_tb,1,1,+test=workload) \
 	    > $(WINDOW_FAULT)/workload.log 2>&1
 	grep -m 3 "correlator.sv:[0-9]*: .*$(SIM_ASSERT_FAILED)" $(WINDOW_FAULT)/workload.log
+
+# DONE PULSES IN THE GAPS
+# The handover run with a trace of the combiner's done pulses: each must
+# stand in a cycle in which control's enable is low, as the run's stimulus
+# intends (design review, R17). With the pulse a clock late, as a stage more
+# ahead of the combiner's take would put it, a pulse falls in an enabled
+# cycle and the check must fail.
+DONE_TRACE       = $(BUILD)/checks/done_trace
+DONE_TRACE_FAULT = $(BUILD)/checks/done_trace_fault
+DONE_TRACE_FILES = tests/trace/done_trace.sv
+
+.PHONY: handover-gap-trace handover-gap-trace-fault
+
+handover-gap-trace:
+	mkdir -p $(DONE_TRACE)
+	printf '%s\n' $(BENCH_FILES) $(DONE_TRACE_FILES) $(RTL_FILES) > $(DONE_TRACE)/files.f
+	timeout 300 $(CHECK_PIN) $(call sim_command,$(DONE_TRACE)/files.f,mendon_tb --top done_trace,1,1,+test=handover) \
+	    > $(DONE_TRACE)/handover.log 2>&1 || true
+	$(CHECK_PYTHON) scripts/done_trace.py $(DONE_TRACE)/handover.log
+
+handover-gap-trace-fault:
+	rm -rf $(DONE_TRACE_FAULT)
+	$(CHECK_PYTHON) tests/faults/delay_done_pulse.py rtl $(DONE_TRACE_FAULT)/rtl
+	printf '%s\n' $(BENCH_FILES) $(DONE_TRACE_FILES) $(addprefix $(DONE_TRACE_FAULT)/,$(RTL_FILES)) \
+	    > $(DONE_TRACE_FAULT)/files.f
+	timeout 300 $(CHECK_PIN) $(call sim_command,$(DONE_TRACE_FAULT)/files.f,mendon_tb --top done_trace,1,1,+test=handover) \
+	    > $(DONE_TRACE_FAULT)/handover.log 2>&1 || true
+	! $(CHECK_PYTHON) scripts/done_trace.py $(DONE_TRACE_FAULT)/handover.log > $(DONE_TRACE_FAULT)/check.txt
+	cat $(DONE_TRACE_FAULT)/check.txt
+	grep -q "not in an enable gap" $(DONE_TRACE_FAULT)/check.txt
