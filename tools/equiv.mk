@@ -8,14 +8,15 @@ EQUIV_JOB     = tools/equiv_job.yaml
 EQUIV_LIST    = $(subst $(eval) ,$(comma) ,$(foreach lib,$(SYNTH_LIBS),'$(lib)'))
 comma := ,
 
-# The stages of the synthesis guide the search. The same script and settings
-# build the same netlist as the flow, with the stages kept beside it.
-$(EQUIV_STAGES)/done: $(STAMPS)/synth tools/synth_stages.tcl
+# The stages of the synthesis guide the search. The same script, settings and
+# thread count build the same netlist as the flow, with the stages kept beside it.
+$(EQUIV_STAGES)/done: $(SYNTH_DIR)/synth.stamp tools/synth_stages.tcl
 	rm -rf $(EQUIV_STAGES)
 	mkdir -p $(EQUIV_STAGES)/synth
 	$(CHECK_PIN) $(SYNTH) tools/synth_stages.tcl stages=$(EQUIV_STAGES)/hints out=$(EQUIV_STAGES)/synth \
-	    threads=$(CHECK_THREADS) "lags=$(LAGS)" effort=$(SYNTH_EFFORT) libs=$(LIB_DIR) "vt=$(SYNTH_VT)" \
-	    "rtl=$(RTL_FILES)" "units=" sdc=$(SDC_FUNC) > $(EQUIV_STAGES)/synth.log 2>&1 \
+	    threads=$(THREADS) "lags=$(LAGS)" effort=$(SYNTH_EFFORT) libs=$(LIB_DIR) "vt=$(SYNTH_VT)" \
+	    "rtl=$(RTL_FILES)" "units=" sdc=$(SYNTH_SDC) goal=$(SYNTH_GOAL) tries=$(SYNTH_TRIES) seed=$(SYNTH_SEED) \
+	    > $(EQUIV_STAGES)/synth.log 2>&1 \
 	    || { tail -20 $(EQUIV_STAGES)/synth.log; exit 1; }
 	cmp -s $(EQUIV_STAGES)/synth/mendon.v $(NETLIST) || echo "equiv: the stages come from a netlist other than $(NETLIST)"
 	touch $@
