@@ -129,7 +129,8 @@ model:
 CI_TARGETS = check model bench synth place check-floorplan check-floorplan-fault early final gate gate-fault \
              equiv xcheck xcheck-fault scan-shift scan-shift-fault slvt-share slvt-share-fault clock-skew-fault \
              sine-table sine-table-fault handover-gap-fault views views-rebuilt views-check-fault manifest-fault \
-             pin-table-fault dump-window-fault
+             pin-table-fault dump-window-fault check-levels-fault handover-gap-trace handover-gap-trace-fault \
+             read-hold read-hold-fault
 include scripts/ci.mk
 
 # Everything from a clean checkout: the whole sign-off of the main line,

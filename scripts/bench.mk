@@ -61,3 +61,31 @@ handover-gap-trace-fault:
 	! $(CHECK_PYTHON) scripts/done_trace.py $(DONE_TRACE_FAULT)/handover.log > $(DONE_TRACE_FAULT)/check.txt
 	cat $(DONE_TRACE_FAULT)/check.txt
 	grep -q "not in an enable gap" $(DONE_TRACE_FAULT)/check.txt
+
+# READ HELD AGAINST A LATER WRITE
+# A READ that the output queue cannot take whole, followed at once by a WRITE
+# to the register that it reads last: the response must carry the value from
+# before the WRITE. The fault is the mutant that survived the locked bench in
+# sign-off (the parser leaving the READ before its last word is queued).
+READ_HOLD       = $(BUILD)/checks/read_hold
+READ_HOLD_FAULT = $(BUILD)/checks/read_hold_fault
+READ_HOLD_FILES = tests/own/read_hold_tb.sv tb/fakeram_256x64.sv tb/icg_model.sv
+
+.PHONY: read-hold read-hold-fault
+
+read-hold:
+	mkdir -p $(READ_HOLD)
+	printf '%s\n' $(READ_HOLD_FILES) $(RTL_FILES) > $(READ_HOLD)/files.f
+	timeout 300 $(CHECK_PIN) $(call sim_command,$(READ_HOLD)/files.f,read_hold_tb,1,1,) > $(READ_HOLD)/run.log 2>&1 || true
+	grep "^READ HOLD" $(READ_HOLD)/run.log
+	grep -q "^READ HOLD PASS" $(READ_HOLD)/run.log
+
+read-hold-fault:
+	rm -rf $(READ_HOLD_FAULT)
+	$(CHECK_PYTHON) tests/faults/read_exit_early.py rtl $(READ_HOLD_FAULT)/rtl
+	printf '%s\n' $(READ_HOLD_FILES) $(addprefix $(READ_HOLD_FAULT)/,$(RTL_FILES)) > $(READ_HOLD_FAULT)/files.f
+	timeout 300 $(CHECK_PIN) $(call sim_command,$(READ_HOLD_FAULT)/files.f,read_hold_tb,1,1,) \
+	    > $(READ_HOLD_FAULT)/run.log 2>&1 || true
+	grep "^READ HOLD" $(READ_HOLD_FAULT)/run.log
+	grep -q "^READ HOLD ERROR: " $(READ_HOLD_FAULT)/run.log
+	grep -q "^READ HOLD FAIL" $(READ_HOLD_FAULT)/run.log

@@ -18,7 +18,8 @@ CI_SHARES = flow=2 bench=3 early=3
 CI_LANE.flow  = synth floorplan pdn place-db cts-db route eco final-skew gds final-endpoints final gate \
                 equiv scan-shift scan-shift-fault
 CI_LANE.bench = bench cts clock-skew-fault slvt-share slvt-share-fault
-CI_LANE.early = check model sine-table sine-table-fault xcheck xcheck-fault handover-gap-fault dump-window-fault \
+CI_LANE.early = check check-levels-fault model sine-table sine-table-fault xcheck xcheck-fault handover-gap-fault \
+                handover-gap-trace handover-gap-trace-fault read-hold read-hold-fault dump-window-fault \
                 equiv-stages place \
                 check-floorplan check-floorplan-fault gate-fault early views views-rebuilt views-check-fault \
                 manifest-fault pin-table-fault
