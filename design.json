@@ -63,7 +63,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/func.sdc",
+      "constraints/func_1600.sdc",
       "constraints/shift.sdc"
     ]
   },

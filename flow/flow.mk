@@ -267,12 +267,15 @@ failing-endpoints:
 PORT_PATHS_DB   ?= $(FLOW_OUT)/final/final.odb
 PORT_PATHS_SPEF ?= $(FLOW_OUT)/final/final.spef
 PORT_PATHS      ?= $(FLOW_OUT)/final/port_paths.rpt
+# Sign-off's own database is OpenROAD's, which the router of the flow does not
+# read: PORT_PATHS_PNR="$(OPENROAD) -no_init -exit" reads it.
+PORT_PATHS_PNR  ?= $(PNR)
 
 .PHONY: port-paths
 
 port-paths:
 	test -f $(PORT_PATHS_DB)
 	DB=$(PORT_PATHS_DB) SPEF=$(PORT_PATHS_SPEF) CORNER_LIBS="$(LIB_FILES)" REPORT=$(PORT_PATHS).tmp \
-	    $(PIN) $(PNR) -log $(PORT_PATHS:.rpt=.log) scripts/port_paths.tcl > /dev/null
+	    $(PIN) $(PORT_PATHS_PNR) -log $(PORT_PATHS:.rpt=.log) scripts/port_paths.tcl > /dev/null
 	mv $(PORT_PATHS).tmp $(PORT_PATHS)
 	cat $(PORT_PATHS)

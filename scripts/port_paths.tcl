@@ -2,11 +2,19 @@
 # to each packet and sample output, of a routed database with its SPEF, at
 # one corner. DB, SPEF, SDC_FUNC, CORNER_LIBS and REPORT come from the
 # environment. The ports' budgets count from the mean clock arrival, as in
-# the flow; sign-off's own reports are in its timing folder.
+# the flow. Given sign-off's database, parasitics and written SDC, it times
+# the ports as sign-off does.
 foreach lib $::env(CORNER_LIBS) { read_liberty $lib }
 read_db $::env(DB)
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FUNC)
+# Sign-off's written SDC is in ns and fF (SDC_UNITS=ns), the project's in ps.
+if {[info exists ::env(SDC_UNITS)] && $::env(SDC_UNITS) eq "ns"} {
+    set_cmd_units -time ns -capacitance fF
+    read_sdc $::env(SDC_FUNC)
+    set_cmd_units -time ps -capacitance fF
+} else {
+    read_sdc $::env(SDC_FUNC)
+}
 set_propagated_clock [all_clocks]
 read_spef $::env(SPEF)
 
