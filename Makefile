@@ -133,15 +133,18 @@ CI_TARGETS = check model bench synth place check-floorplan check-floorplan-fault
              read-hold read-hold-fault
 include scripts/ci.mk
 
-# Everything from a clean checkout: the whole sign-off of the main line,
-# release 1.3, at both speed grades on its one layout, with the checks of our
-# own that sign-off does not make, then the rebuild and sign-off of releases
-# 1.2, 1.1 and 1.0 from their release commits.
+# Everything from a clean checkout: the release sign-off of the main line,
+# release 1.3, at both speed grades on its one layout, with nothing open, and
+# the checks of our own that sign-off does not make, then the rebuild and
+# sign-off of releases 1.2, 1.1 and 1.0 from their release commits.
+SIGNOFF_BARS ?= --release
+
 signoff: signoff-1.3 release-1.2 release-1.1 release-1.0
 
-signoff-1.3: final views check-floorplan check-levels xcheck scan-shift slvt-share equiv lef-compare
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS)
-	$(SIGNOFF) run $(SIGNOFF_CONFIG_1440) -j $(THREADS)
+signoff-1.3: final views check-floorplan check-levels xcheck scan-shift slvt-share equiv lef-compare \
+             handover-gap-trace read-hold
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_BARS)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG_1440) -j $(THREADS) $(SIGNOFF_BARS)
 	$(MAKE) --no-print-directory views-check manifest RUN="make signoff"
 
 clean:

@@ -7,8 +7,9 @@ the test or run that covers it. A second reading of the plan added the cases
 S1 to S5. The plan of release 1.1, the DONE packet made as an ECO on the
 routed database of release 1.0, was reviewed in the same way and added R11 and
 R12, with the notes that follow the table. The plan of release 1.2, the power
-recovery at the same clock, outline and pins, added R13 and R14. The column "Status" says what has
-been run.
+recovery at the same clock, outline and pins, added R13 and R14. The plan of
+release 1.3, the 1.6 GHz grade of the same layout, added R15 to R18. The
+column "Status" says what has been run.
 
 Findings
 --------
@@ -223,6 +224,92 @@ Findings
        estimate made on the synthesized netlists (run 21)
      - done: 91.9 mW from sign-off against 90.9 mW estimated, class by class
        in run 21
+   * - R15
+     - high
+     - At 625 ps a 350 ps port leaves 254 ps. In the layout of 1.2,
+       ``pkt_in_valid`` (54 endpoints), ``pkt_out_ready`` (42) and
+       ``pkt_in_data`` (9) miss by 37 to 55 ps, and the bare port register of
+       ``rst_n`` by 8.4 ps. The chains ``rst_n`` to ``rst_n_q`` to
+       ``pkt_out_data`` and ``pkt_out_ready`` to ``out_data`` to
+       ``pkt_out_data`` miss by 7.3 and 13.5 ps in all, whatever the middle
+       register's clock. The plan counted these 105 endpoints as control
+       logic that a stage can fix.
+     - A port budget table at 625 ps (specification, Speed grades). Bare port
+       registers on the packet inputs with a skid buffer behind a registered
+       ``pkt_in_ready``, an output queue so that ``pkt_out_ready`` only holds
+       or advances the output register, and the reset's hold on the
+       handshake outputs made by registers that take ``rst_n`` directly.
+     - sign-off port paths of both levels, with the worst path from each
+       packet and reset pin in the closure record; the locked bench's packet
+       and reset runs; the four-state reset check
+     - done: sign-off's port paths at 625 ps, worst +11.8 ps
+       (``pkt_in_data`` to its port register), ``rst_n`` +22.1 ps,
+       ``pkt_in_valid`` +34.4 ps, ``pkt_out_ready`` +23.4 ps, every output
+       +58.7 ps or more; +69 ps more each at 694 ps (run 27); the locked
+       packets and reset runs and the four-state reset check pass
+   * - R16
+     - medium
+     - The plan read the enable group at +20.9 ps and planned more clones.
+       That worst is ``pkt_out_ready`` to ``u_control.report_count[2]``,
+       since the group's report takes any startpoint. The clones pass at
+       +26.2 ps from the pin and the 180 gate enables at +18.6 ps at 625 ps,
+       and more clones would lengthen the pin's net.
+     - The enable is left as it is. The own report gives the worst path from
+       the clones beside the group's worst, and clones are added only for a
+       failing path that starts at one.
+     - the enable report at 625 ps with the worst path from the clones, in
+       the trial and closure records (runs 26 and 27)
+     - done: at 625 ps the group's worst is +17.0 ps from ``rst_n``, and
+       from the clones +99.0 ps in the trial (run 26b) and +65.1 ps in the
+       layout (run 27); no clone was added
+   * - R17
+     - high
+     - The locked bench has ``COMBINER_LEAD = 20`` and checks only that the
+       stimulus has a gap after slot s + 20. With one more stage ahead of the
+       combiner's take, both done pulses of the handover case fall in
+       enabled cycles, the bench still reports 2 of 2 in a gap, and the 1.1
+       hazard goes untested. Beamformer, buffers, interpolator and rotator
+       (733 of the failing endpoints) all lie ahead of the take.
+     - The count of enabled cycles from the beamformer's take to the
+       combiner's take stays 20. Ahead of the take, paths close by moving
+       stage boundaries, threshold voltage and sizing, and a stage added
+       there is paired with one removed. Up to three stages may go after the
+       take.
+     - the handover case's done pulses traced in the simulator at their gap
+       cycles on the RTL of 1.3 (``make handover-gap-trace``, with its fault
+       ``make handover-gap-trace-fault``), and the fault target of the done
+       pulse in a gap (``make handover-gap-fault``) still failing
+     - done: no stage moved (runs 26 and 27), latency 25; both done pulses in
+       gaps at cycles 13,539 and 15,398, the trace's fault fails at cycle
+       13,540, and ``make handover-gap-fault`` fails as before
+   * - R18
+     - low
+     - Only the 1.44 GHz goal binds. With 8.1 mW of room below 100 mW at
+       1.44 GHz, the same netlist reaches at most about 105.4 mW at 1.6 GHz,
+       so additions inside the first 14 mW of room at 1.6 GHz would put the
+       1.44 GHz level over its goal.
+     - One budget of 8.1 mW for all additions at 1.44 GHz, leakage counted in
+       full, tracked class by class against 1.2. The goal at 1.6 GHz is
+       106 mW.
+     - power by class at both speeds from sign-off, against 1.2 and the
+       estimate made before the layout (run 27)
+     - done: 95.1 mW at 1.44 GHz (+3.3 mW of the 8.1, leakage 3.1
+       to 4.0 mW) and 99.8 mW at 1.6 GHz, against an estimate of 93.0 and
+       98.0 mW; the combinational class took 2.9 mW of repair at 625 ps that
+       the netlists do not show (run 27)
+
+Release 1.3 notes
+-----------------
+
+The release 1.3 review also noted these points, which are not faults:
+
+* The read path from the macros keeps +8.7 ps at 625 ps in sign-off on the
+  layout of 1.2 (-4.5 ps in the flow's extraction); every output port passes
+  (worst +1.1 ps); the scan budget scales with the period in the SDC; and
+  hold at FF does not depend on the period.
+* Moving from 15.1% to 35% SLVT adds about 1 mW of leakage at SS.
+* The area of added stages was not checked, because the plan lists none, nor
+  was shift mode at 625 ps or IR drop. The closure record gives all three.
 
 Release 1.1 notes
 -----------------

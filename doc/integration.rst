@@ -138,17 +138,19 @@ VSS, against the 3% per rail that the specification allows the block.
 Clock
 -----
 
-``clk`` runs at 694 ps in functional mode and at 5 ns in scan shift. The tree
-is built inside the block. Its insertion delay, the mean clock arrival at the
-registers counted from the ``clk`` pin, comes from the sign-off runs
-(MENDON-HHC runs, runs 6 and 21).
+``clk`` runs at 625 ps (the 1.6 GHz grade, level ``mendon_1600``) or at
+694 ps (the 1.44 GHz grade, level ``mendon``) in functional mode, and at 5 ns
+in scan shift. Both grades are the one layout and the one set of views. The
+tree is built inside the block. Its insertion delay, the mean clock arrival
+at the registers counted from the ``clk`` pin, comes from the sign-off runs
+(MENDON-HHC runs, runs 6, 21 and 27).
 
-====== ============================ ===================
-Corner  Release 1.2 (run 21)         Releases 1.0, 1.1
-====== ============================ ===================
-SS      269.8 ps                     242.2 ps
-FF      157.6 ps                     144.4 ps
-====== ============================ ===================
+====== ===================== ===================== ===================
+Corner  Release 1.3 (run 27)  Release 1.2 (run 21)  Releases 1.0, 1.1
+====== ===================== ===================== ===================
+SS      260.0 ps              269.8 ps              242.2 ps
+FF      152.4 ps              157.6 ps              144.4 ps
+====== ===================== ===================== ===================
 
 The Liberty views include the insertion delay, because they are written with
 propagated clocks from the routed SPEF.
@@ -164,7 +166,7 @@ outputs during and after the reset are described in the same section.
 Scan
 ----
 
-Every flip-flop of the block (13,810 in release 1.2) is on one of 16 scan chains, and the
+Every flip-flop of the block (13,991 in release 1.3) is on one of 16 scan chains, and the
 macros are on none. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. In
 functional mode ``scan_en`` must be held low, as it is in the sign-off of the
 ``func`` mode. In shift ``scan_en`` is high and ``clk`` runs at 5 ns, and the
@@ -241,6 +243,33 @@ release 1.1 function. For integration it changes the following:
 * Releases 1.0 and 1.1 are rebuilt from their release commits
   (``make release-1.0``, ``make release-1.1``), whose integration notes
   describe them.
+
+Release 1.3
+-----------
+
+Release 1.3 (MENDON-HHC runs, run 27) is the 1.6 GHz grade of the release
+1.2 block on a new layout. For integration it changes the following:
+
+* The outline, pins, pin order, supply straps and power grid are those of
+  1.2. The LEF keeps the outline and every pin shape of 1.2's
+  (``make lef-compare``); its obstructions in the die margin follow the new
+  routing.
+* One set of views serves both grades. The Liberty arcs do not depend on the
+  period, so the chip times the block at 625 or 694 ps from the same
+  ``mendon_ss.lib`` and ``mendon_ff.lib``. The port budgets are the same in
+  picoseconds at both grades (specification, Speed grades).
+* The packet ports behave differently in time, not in function (interface
+  specification, Packet port timing): ``pkt_in_ready`` no longer drops for a
+  cycle after each header and last word, up to two words may be taken after
+  the block stops parsing and then wait inside it, and output words wait in
+  a queue of two ahead of the output register. A modem that keeps to the
+  valid-ready rule of the interface needs no change.
+* The block draws 95.1 mW at SS at 1.44 GHz and 99.8 mW at 1.6 GHz in the
+  sign-off workload (1.2: 91.9 mW at 1.44 GHz), with the same 3 mW for each
+  macro.
+* The chains hold 13,991 flops, in chains of 874 and 875 (the table above).
+* Release 1.2 is rebuilt from its release commit (``make release-1.2``),
+  whose integration notes describe it, as are 1.0 and 1.1.
 
 Caveats
 -------

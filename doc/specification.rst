@@ -9,19 +9,25 @@ at a commanded sample so that a satellite handover loses and repeats no
 sample. A correlator measures the residual lag, phase and Doppler between the
 beams and reports them to the modem.
 
-The block is one flat level named ``mendon`` in ASAP7, closed at 1.44 GHz
-(694 ps) at SS, 0.63 V, 100 C. It holds sixteen fakeram_256x64 macros and about
-70,000 standard cells. Ports, registers and packets are in the interface
+The block is one flat design in ASAP7, closed at 1.6 GHz (625 ps) at SS,
+0.63 V, 100 C, and signed off on one layout at two speed grades: the level
+``mendon_1600`` at 625 ps and the level ``mendon`` at 1.44 GHz (694 ps)
+(Speed grades). It holds sixteen fakeram_256x64 macros and about 70,000
+standard cells. Ports, registers and packets are in the interface
 specification. This document fixes the arithmetic and
 the timing rules that verification needs, and the plan for the floorplan,
 clock and power.
 
-This is release 1.2. Its function is that of release 1.1, which added the DONE
+This is release 1.3. Its function is that of release 1.1, which added the DONE
 packet to tell the modem that a handover has ended, with a STATUS bit and ID
 version 2 to go with it. Release 1.2 is a new implementation at the same clock,
 outline and pins that gates the macros' clocks and the registers that hold in
-most cycles, to draw at most 100 mW in the sign-off workload. Release 1.0 has
-no DONE packet. The datapath is the same in all three releases.
+most cycles, to draw at most 100 mW in the sign-off workload. Release 1.3 adds
+the 1.6 GHz grade with the function, outline, pin order and power grid of 1.2:
+its packet ports take every input into a bare port register and make the
+output word a cycle ahead, and the registers beside the handshake outputs
+take ``rst_n`` directly (Packets to the modem, Reset and fill). Release 1.0 has
+no DONE packet. The datapath is the same in all four releases.
 
 Samples and slots
 -----------------
@@ -222,8 +228,8 @@ enabled or not, and answers with a DONE packet (Packets to the modem).
 One handover is handled at a time. A HANDOVER command is refused, and counted,
 when another is pending or fading, while the DONE of the last one waits or is
 being sent, and when it is late. It is late when its start lies less than 64
-slots after the input slot counter at the moment that its last word is
-accepted. The modem issues commands with more margin than that, and the
+slots after the input slot counter at the moment that the parser takes its
+last word (interface specification, Packet port timing). The modem issues commands with more margin than that, and the
 testbench keeps at least 1,000 slots either way of the limit. Release 1.0
 refuses a HANDOVER only while another is pending or fading and when it is
 late.
@@ -287,20 +293,33 @@ modulo 2^16. An accumulation of zero gives the phase that these steps give.
 Packets to the modem
 --------------------
 
+Control takes each packet input into a bare port register beside its pin in
+every cycle, with a copy of the ``pkt_in_ready`` that the pin showed, so that
+no logic stands between a packet input and its first register. Words that the
+parser cannot take at once wait in a skid buffer of two words, and
+``pkt_in_ready``, a register, is high only while that buffer can take the word
+of the current cycle and one more. The parser and its rules are those of 1.2.
+
 Control sends three kinds of packet to the modem through one output register:
 read responses, DONE packets and reports, in the formats of the interface
-specification. Between packets the output arbiter takes the read response
+specification. The arbiter queues whole words, up to two ahead of the output
+register, and learns of each word that the register takes from a registered
+copy of that transfer. ``pkt_out_ready`` therefore reaches only the output
+register's hold-or-advance choice and that copy, 35 flops, where in 1.2 it
+also steered the arbiter's state, the report count and the read pointer. Between packets the output arbiter takes the read response
 first, then the DONE, then the reports, and a packet already started is sent
 whole. A READ whose header is still being decoded can therefore fall behind a
 DONE or a report that was chosen one cycle earlier.
 
 At the handover-done pulse control queues one DONE. Its two words are the
 start slot N of the handover that ended, then its direction and step period,
-read from the registers that the HANDOVER loaded as each word is loaded for
-sending. A new HANDOVER is therefore refused from the pulse until the DONE's
-last word has been loaded, so those registers hold still however long the
-modem holds ``pkt_out_ready`` low (design review, R11). STATUS bit 3 is high
-over the same interval, from the cycle after the pulse. The ID register gives
+read from the registers that the HANDOVER loaded as each word is queued. A new
+HANDOVER is refused from the pulse until the cycle after the DONE's last word
+has been loaded into the output register, so those registers hold still
+however long the modem holds ``pkt_out_ready`` low (design review, R11).
+STATUS bit 3 is high over the same interval, from the cycle after the pulse. A
+report likewise keeps its place in the report FIFO until its last word has
+been loaded into the output register, as in 1.2. The ID register gives
 version 2.
 
 Release 1.0 sends read responses and reports only. Its ID gives version 1,
@@ -318,6 +337,13 @@ the NCO. Datapath registers and the buffers keep whatever they hold.
 
 Reset reaches gated registers even in an enabled-cycle gap, because every clock
 gate is also enabled while the internal reset is asserted.
+
+Until the internal reset arrives, ``out_valid``, ``pkt_in_ready`` and
+``pkt_out_valid`` are held low by their own registers beside the pins, which
+take the ``rst_n`` pin itself into their data input, and ``out_i`` and
+``out_q`` read zero with ``out_valid``. At the pins this is the behaviour of
+1.2, whose gates after the port register of ``rst_n`` did the same a register
+later; the port register now feeds the reset tree alone (design review, R15).
 
 The interface specification gives the port behaviour around reset. After
 reset the buffers hold no valid samples, so the output is held back:
@@ -362,6 +388,15 @@ The packing register doubles as the write register, which the plan had as a
 stage of its own, so the total is 25 cycles, three below the limit. The
 testbench measures 25 in the workload and latency runs.
 
+Release 1.3 moves, adds and removes no stage of the sample path. The placed
+trials at 625 ps (runs record, run 26) showed the beamformer, buffers,
+interpolator, rotator and combiner closing by synthesis, sizing and threshold
+voltage, so every stage above stands as in 1.2, the combiner takes slot s
+when the beamformer takes slot s + 20 as before, and the latency stays 25
+cycles at both speed grades (design review, R17). The correlator, estimator
+and control keep their stages too; the split accumulator that the plan held
+in reserve for the correlator was not needed.
+
 Beam A waits in a delay line of the
 interpolator's and rotator's length, so both beams reach the combiner with the
 same slot.
@@ -398,7 +433,8 @@ run 1), so LAGS is 72, the largest accepted value. The planned size is about
 earlier estimate of 82,000 assumed more flip-flops than the design needs, and
 nothing was added to reach it. The cell limit is a ceiling of 140,000 on the
 synthesized count. Scan, the clock tree and timing repair add cells after
-synthesis (74,967 placed at sign-off).
+synthesis (74,967 placed at sign-off). Release 1.3 synthesizes to 70,050
+cells (runs record, run 27).
 
 Floorplan
 ---------
@@ -427,7 +463,8 @@ Clocking
 --------
 
 There is one clock, ``clk``, entering at the middle of the south edge, in two
-modes: ``func`` at 694 ps and ``shift`` at 5 ns. ``sample_en`` is registered at
+modes: ``func`` at 625 ps for the 1.6 GHz grade and 694 ps for the 1.44 GHz
+grade, and ``shift`` at 5 ns. ``sample_en`` is registered at
 the port by twelve clone registers, one per region, kept apart in synthesis
 and never pipelined. Each clone enables its region's clock gates, ORed with the
 region's reset, so every datapath register and macro advances or freezes in
@@ -446,8 +483,58 @@ and scan. A macro's clock pin then sits below two gates, and the skew target
 counts it like any other sink.
 
 The skew target is 60 ps over every sink, macros included, with port registers
-within 30 ps of the mean arrival. The 694 ps period leaves 694 - 310 - 21 =
-363 ps from the ``sample_en`` pin to the farthest clone.
+within 30 ps of the mean arrival. The 625 ps period leaves 625 - 310 - 21 =
+294 ps from the ``sample_en`` pin to the farthest clone (363 ps at 694 ps).
+The enable stays unpipelined with its twelve clones at both grades. Its own
+report gives the worst path from the clones beside the enable group's worst,
+which may start at any pin, so that the figure names the budget that binds
+(design review, R16).
+
+Speed grades
+------------
+
+Release 1.3 is one design and one layout, signed off twice:
+
+================ ============================== =================== ======== ==========
+Level            Configuration                  ``func`` SDC        Period   Power goal
+================ ============================== =================== ======== ==========
+``mendon``       ``signoff/mendon.toml``        ``func.sdc``        694 ps   100 mW
+``mendon_1600``  ``signoff/mendon_1600.toml``   ``func_1600.sdc``   625 ps   106 mW
+================ ============================== =================== ======== ==========
+
+The two SDCs differ in the period alone, and the two design descriptions and
+configurations only where the period does (``make check-levels``). The layout
+closes at 625 ps. Hold at FF does not depend on the period, so both levels see
+the same hold paths. One set of views (LEF, SS and FF Liberty) serves both,
+since their arcs do not depend on the period.
+
+Port budgets stay in picoseconds from the mean clock arrival, because the
+neighbours' delays do not shrink with this block's clock, and so does the
+setup uncertainty of 21 ps. What is left for this block's side is the period
+less the budget and the uncertainty:
+
+======================================== ========= ============= =============
+Interface                                Budget    Left, 694 ps  Left, 625 ps
+======================================== ========= ============= =============
+``sub*`` in, to the port registers       280 ps    393 ps        324 ps
+``sample_en`` in, to the 12 clones       310 ps    363 ps        294 ps
+``rst_n`` in, to its port register and   350 ps    323 ps        254 ps
+the three handshake registers
+``pkt_in_*``, ``pkt_out_ready`` in       350 ps    323 ps        254 ps
+``out_*`` out                            310 ps    363 ps        294 ps
+``pkt_in_ready``, ``pkt_out_*`` out      350 ps    323 ps        254 ps
+``scan_*``, both directions              20%       534 ps        479 ps
+======================================== ========= ============= =============
+
+Every packet and reset input now ends at a register beside its pin, or, for
+``pkt_out_ready``, at the output register's hold-or-advance choice, and every
+packet and sample output leaves a register directly. In release 1.2 the
+packet inputs went through the parser's accept logic before their first
+register, ``pkt_out_ready`` steered the arbiter, and two chains ran through
+``rst_n``'s port register between two 350 ps budgets (``rst_n`` to the gate on
+``pkt_out_data``, and ``pkt_out_ready`` through the output word), which missed
+at 625 ps in the layout of 1.2 (design review, R15). The run records give the
+worst path from each packet and reset pin at both levels.
 
 Scan
 ----
@@ -456,7 +543,8 @@ Scan is full, with 16 chains of balanced length stitched by location after the
 first global placement. ``scan_in``, ``scan_out`` and ``scan_en`` are on the
 west edge. The macros are not on the chains. Release 1.2 has 13,810 scan flops,
 ten more than release 1.1 (the dump window and its counter), on chains of 863
-and 864 flops (scan chain table).
+and 864 flops. Release 1.3 has 13,991, with the packet ports' registers, skid
+buffer and output queue, on chains of 874 and 875 flops (scan chain table).
 
 Power
 -----
@@ -489,3 +577,17 @@ By change, the netlists give -51.3 mW for the macro gates, -3.8 mW for the dump
 gates with the estimator's input registers, and -1.0 mW for control's gates.
 The 9 mW left to the goal is kept for the hold buffers that the macro pins may
 need and for the part of the tree above the gates, which does not scale.
+
+Release 1.3 has two goals in the project's configurations: at most 100 mW at
+1.44 GHz, release 1.2's, and at most 106 mW at 1.6 GHz. Only the first binds
+(design review, R18): 1.2 draws 91.9 mW at 1.44 GHz, so everything that 1.3
+adds, leakage in full and dynamic power at 1.44 GHz, must stay within
+8.1 mW, tracked class by class against 1.2; the same netlist would then draw
+at most about 105.4 mW at 1.6 GHz. The estimate on the synthesized netlists
+(``make power-estimate``, 1.2 against 1.3 on the same workload at each
+grade's period) gives +0.8 mW at 1.44 GHz, 0.65 mW of it in the flip-flop
+class (0.25 mW in the packet ports' registers), and puts 1.3 at 93.0 mW at 1.44 GHz and
+98.0 mW at 1.6 GHz. The layout must also repair 625 ps paths by sizing,
+buffering and SLVT cells, which the netlists do not show and which the
+8.1 mW must cover. The runs record (run 27) sets the sign-off split of both
+grades against this estimate.

@@ -383,3 +383,61 @@ Line coverage stays at 100%. One branch of 360 is not reached: the implicit
 else of the shadow registers' reset-or-write block in control, because their
 gate now opens only in reset or on a write, so every edge they see takes one
 of the two branches.
+
+Release 1.3
+-----------
+
+Release 1.3 keeps the function of release 1.1, so its testbench and cases are
+those of 1.1, unchanged and locked, and the bench runs at each grade's period
+(the 1.6 GHz grade's design description gives 625 ps). The new logic is in
+control's packet ports: port registers, a skid buffer, an output queue and
+the registers that take ``rst_n`` (microarchitecture, Packet input and
+Packet output). It was checked in these ways:
+
+* the ten runs on RTL and on the synthesized and routed netlists, in the
+  sign-off of both levels (run 27); the packets run's ready file holds
+  ``pkt_out_ready`` low for stretches of up to 7,182 cycles, and the reset
+  run's for 560;
+* the assertion ``skid_bound`` in control, that the skid buffer never takes a
+  third word;
+* the four-state reset check (``make xcheck``), which first failed on the new
+  output register, whose last bit was unknown until the internal reset; its
+  last bit now takes ``rst_n`` with the valid bit;
+* equivalence of both netlists with the RTL;
+* ``make read-hold``, a test of this project's own for the mutant that
+  survived below, with its fault;
+* ``make handover-gap-trace``, which traces the handover run's two done
+  pulses against control's enable and finds both in gaps (cycles 13,539 and
+  15,398 of the run), with ``make handover-gap-trace-fault``, whose copy
+  delays the pulse a clock, as one more stage ahead of the combiner's take
+  would, and fails on a pulse in an enabled cycle (design review, R17). The
+  bench's own count, "2 of 2 in an enable gap", reads only the stimulus, so
+  this trace is what shows the pulses where the bench expects them.
+  ``make handover-gap-fault`` still fails as before.
+
+The first sign-off of 1.3 (run 27) set eleven mutants aside by its own rule
+and drew others, proved one of the control draw equivalent, and counted 29 of
+30 and 19 of 20 caught. The two that the bench does not catch are these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Mutant
+     - What sees it
+   * - bit 3 of ``open_left`` stuck at 1
+     - the survivor of release 1.2 (above); nothing, it costs power only
+   * - ``push`` stuck at 1 in ``response_done && push``, the parser's exit
+       from a READ
+     - The parser then leaves the READ when the response's last word is due,
+       whether or not the output queue can take it. The bench's READs never
+       meet a full queue with a WRITE to the same register right behind them.
+       ``make read-hold`` offers a READ of three registers while
+       ``pkt_out_ready`` is low, then at once a WRITE to the last of them,
+       and expects the old value in the response and the new one in a second
+       READ. It passes on the RTL; on a copy with the mutant it received 36
+       words where six were due and failed (``make read-hold-fault``).
+
+Line coverage stays at 100%, and branch coverage is 386 of 387 (99.7%): the
+one branch not reached is the implicit else of the shadow registers' block,
+as in release 1.2.

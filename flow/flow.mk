@@ -236,7 +236,8 @@ macro-paths: $(MACRO_PATHS_DB)
 	    corner=$${session%%:*}; mode=$${session#*:}; \
 	    libs="$(LIB_FILES)"; [ $$corner = FF ] && libs="$(FAST_LIB_FILES)"; \
 	    CORNER=$$corner MODE=$$mode CORNER_LIBS="$$libs" DB=$(MACRO_PATHS_DB) SPEF=$(MACRO_PATHS_SPEF) \
-	        SDC=constraints/$$mode.sdc $(PIN) $(PNR) -log $(MACRO_PATHS)_$${corner}_$${mode}.log \
+	        SDC=$$([ $$mode = func ] && echo $(SDC_FUNC) || echo $(SDC_SHIFT)) \
+	        $(PIN) $(PNR) -log $(MACRO_PATHS)_$${corner}_$${mode}.log \
 	        scripts/macro_paths.tcl > /dev/null; \
 	    grep "slack\|arrival" $(MACRO_PATHS)_$${corner}_$${mode}.log >> $(MACRO_PATHS).tmp; \
 	done

@@ -2,7 +2,8 @@ MENDON-HHC runs
 ===============
 
 One line per run that decided something. Setup and hold slack are at SS with
-the func SDC unless the record says otherwise; before the clock tree they use
+the func SDC unless the record says otherwise (from run 26 on, the line names
+the period); before the clock tree they use
 ideal clocks, and hold is the worst of SS and FF after it. Area is the
 standard-cell area without macros, taps and fill; (p) marks the placed area
 where the final one was not reported.
@@ -38,4 +39,8 @@ Run  Commit   Stage      WNS (ps)   TNS (ps)  Hold   Overflow  DRC  Area (um2)  
 24   b78e540  sign-off   +10.7      0         +6.8   0         0    11,725      run24_clean_checkout_all.rst (1.0)
 24   b78e540  sign-off   +10.7      0         +6.8   0         0    11,740      run24_clean_checkout_all.rst (1.1)
 25   9cd1f29  CI         +5.9       0         +12.7  0         0    n/a         run25_ci_1_2.rst
+26a  b678a0e  placement  +5.7       0         n/a    n/a       n/a  12,029 (p)  run26_trial_625.rst (1.2 RTL, 625 ps)
+26b  b678a0e  placement  -1.1       -3.4      n/a    n/a       n/a  11,677 (p)  run26_trial_625.rst (1.2 RTL, 625 ps)
+27   33ef096  sign-off   +11.2      0         +7.9   0         0    12,286      run27_closure_1_3.rst (1.3, 625 ps)
+27   33ef096  sign-off   +80.2      0         +7.9   0         0    12,286      run27_closure_1_3.rst (1.3, 694 ps)
 ===  =======  =========  =========  ========  =====  ========  ===  ==========  ===================================
