@@ -58,7 +58,9 @@ The worst setup path at 625 ps runs in the correlator, from
 worst hold path is inside the beamformer's partial products,
 ``g_beam[0].high_iq[2][0]`` to ``[2][1]`` at FF (+7.9 ps). The flow read
 +6.9 ps setup and +8.1 ps hold after the final stage, whose round was
-skipped, with nothing under the 4 ps margin.
+skipped, with nothing under the 4 ps margin. Sign-off's FF hold read 0.2 ps
+below the flow's extraction here (7.9 against 8.1 ps), inside the 1.6 ps
+from which the margin was derived.
 
 Endpoints under 31 ps at 625 ps, by unit (flow, ``make failing-endpoints``
 on the final database, 968 of 43,582):

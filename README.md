@@ -168,7 +168,8 @@ netlist equal to the RTL, builds the views and holds the committed ones equal
 to them at both levels, and runs the own checks with their fault targets,
 the done pulse trace and the READ hold test among them. Its steps run in
 three pinned lanes side by side, and `build/ci_times.txt` gives the time of
-each. From a fresh clone of release 1.2 it took 293 s on 15 cores (run 25); release 1.3 adds the 625 ps flow and four own checks, and has not been timed yet.
+each. `.ci/run` from a fresh clone of the release commit of 1.3, with an
+empty HOME, passed all 44 steps, `make ci` in 317 s on 15 cores (run 28).
 
 `make signoff` builds release 1.3 from a clean checkout, runs the whole
 sign-off of both levels, the own checks, the view and LEF checks and the
