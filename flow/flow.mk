@@ -280,3 +280,17 @@ port-paths:
 	    $(PIN) $(PORT_PATHS_PNR) -log $(PORT_PATHS:.rpt=.log) scripts/port_paths.tcl > /dev/null
 	mv $(PORT_PATHS).tmp $(PORT_PATHS)
 	cat $(PORT_PATHS)
+
+# ENABLE AND BROADCAST AT THE OTHER GRADE
+# The final stage's report is at the flow's period; this one reads the same
+# database and extraction with ENABLE_SDC (the 1.44 GHz grade's by default).
+ENABLE_SDC    ?= $(SDC_FUNC_1440)
+ENABLE_REPORT ?= $(FLOW_OUT)/final/endpoint_slack_1440.rpt
+
+.PHONY: enable-report
+
+enable-report:
+	test -f $(FLOW_OUT)/final/final.odb
+	DB=$(FLOW_OUT)/final/final.odb SPEF=$(FLOW_OUT)/final/final.spef SDC_FUNC=$(ENABLE_SDC) \
+	    $(PIN) $(PNR) -log $(ENABLE_REPORT:.rpt=.log) scripts/endpoint_slack.tcl > /dev/null
+	grep "^enable\|^broadcast" $(ENABLE_REPORT:.rpt=.log) | tee $(ENABLE_REPORT)

@@ -124,7 +124,9 @@ From the final stage's ``endpoint_slack.rpt`` (flow, 625 ps):
    enable_from_clones  128 endpoints  worst +65.1 ps at u_control.dropped_count[4]/D, from u_ingress.g_region[11].en_clone
    broadcast           576 endpoints  worst +147.0 ps at u_correlator.g_lag[3].u_cell.a_reg[1]/D
 
-The enable group's worst now starts at ``rst_n``, whose pin the sample
+``make enable-report``, the same script with the 694 ps SDC on the same database and extraction,
+gives +86.0 ps (group), +134.1 ps (from the clones) and +216.0 ps
+(broadcast). The enable group's worst now starts at ``rst_n``, whose pin the sample
 output register takes beside the enable; from the clones the worst keeps
 65.1 ps. Neither the enable nor the broadcast is pipelined, and no clone was
 added.

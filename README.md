@@ -69,7 +69,7 @@ keeps version 2. The LEF has the outline and every pin shape of 1.2's
 | Port budgets in ps, uncertainty 21 and 8 ps | as the specification | sdc and slack pass; worst port path +11.8 ps (`pkt_in_data` to its port register) | +80.8 ps | 27 |
 | Clock skew over every sink with the macros | 60 ps | 26.4 ps (SS), 19.3 ps (FF), own script; sign-off 26.4 ps | same layout | 27 |
 | Port registers against the mean arrival | 30 ps | 10.6 ps, own script; sign-off 10.8 ps | same layout | 27 |
-| Enable and broadcast, not pipelined | met | +17.0 ps (group, from `rst_n`), +65.1 ps from the clones, +147.0 ps broadcast (flow) | +69 ps more | 27 |
+| Enable and broadcast, not pipelined | met | +17.0 ps (group, from `rst_n`), +65.1 ps from the clones, +147.0 ps broadcast (flow) | +86.0, +134.1, +216.0 ps (flow) | 27 |
 | SLVT share | at most 35% of cells | 31.8% (1.2: 15.1%), own script | same netlist | 27 |
 | Static IR drop per rail | 3% | 0.53% | 0.48% | 27 |
 | Latency, samples per enable, per estimate | 28, 1.0, 4,096 | 25, 1.0, 4,096 | 25, 1.0, 4,096 | 27 |
