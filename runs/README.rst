@@ -43,4 +43,10 @@ Run  Commit   Stage      WNS (ps)   TNS (ps)  Hold   Overflow  DRC  Area (um2)  
 26b  b678a0e  placement  -1.1       -3.4      n/a    n/a       n/a  11,677 (p)  run26_trial_625.rst (1.2 RTL, 625 ps)
 27   33ef096  sign-off   +11.2      0         +7.9   0         0    12,286      run27_closure_1_3.rst (1.3, 625 ps)
 27   33ef096  sign-off   +80.2      0         +7.9   0         0    12,286      run27_closure_1_3.rst (1.3, 694 ps)
+28   e3341e0  CI         +6.9       0         +8.1   0         0    n/a         run28_ci_1_3.rst (1.3, 625 ps)
+29   e3341e0  release    +11.2      0         +7.9   0         0    12,286      run29_release_1_3.rst (1.3, 625 ps)
+29   e3341e0  release    +80.2      0         +7.9   0         0    12,286      run29_release_1_3.rst (1.3, 694 ps)
+29   e3341e0  sign-off   +10.0      0         +12.3  0         0    12,017      run29_release_1_3.rst (1.2)
+29   e3341e0  sign-off   +10.7      0         +6.8   0         0    11,740      run29_release_1_3.rst (1.1)
+29   e3341e0  sign-off   +10.7      0         +6.8   0         0    11,725      run29_release_1_3.rst (1.0)
 ===  =======  =========  =========  ========  =====  ========  ===  ==========  ===================================

@@ -152,7 +152,10 @@ Macros, tree, threshold voltage and area
 * Hold buffers: hold repair logged 871 in the tree stage and 1,955 in the
   routing stage, at a margin of 4 ps, and the final stage had no round. The
   final netlist holds 4,185 cells of the HB kinds; the other 1,359 were not
-  traced to a step.
+  traced to a step. Release 1.2, rebuilt from its release commit in run 29
+  at a margin of 10 ps, logged 907, 1,817 and 1,964 (the final stage's, as in
+  run 21) and holds 5,244 HB cells, so the smaller margin took out 1,862
+  logged insertions and 1,059 HB cells.
 * Scan: 13,991 flops on 16 chains of 874 and 875 (``make scan-shift``
   passed, 7 chains inverting).
 * IR drop: worst rail 0.53% at the 1.6 GHz workload (0.43% on VDD) and

@@ -17,20 +17,22 @@ and signed off on one layout at two speed grades: the level `mendon_1600` at
 north-east, the correlator between them, the beamformer south-west, control
 and the output stages along the south edge.*
 
-**Status: release 1.3 passes the whole sign-off at both speed grades on one
-layout** (run 27: SIGNOFF PASS for `mendon_1600` at 625 ps with 99.8 mW
-against at most 106, and for `mendon` at 694 ps with 95.1 mW against at most
-100). Its release sign-off with nothing open, from a clean checkout of the
-release commit, has not run yet, so release 1.2 (b78e540) stays the
-signed-off release of the main line's history. The figures of release 1.3
-below come from run 27 on the layout of commit 33ef096.
+**Status: the main line is release 1.3, signed off at both speed grades on
+one layout.** The whole sign-off gives SIGNOFF PASS for `mendon_1600` at
+625 ps (99.8 mW against at most 106) and for `mendon` at 694 ps (95.1 mW
+against at most 100) with the record written (run 27, layout of commit
+33ef096), and the release sign-off of both levels with nothing open gives
+SIGNOFF PASS on the release commit e3341e0 from a clean checkout, with every
+figure equal (run 29). The figures of release 1.3 below come from run 27 and
+are repeated by run 29. Releases 1.0 to 1.2 stay signed off as released, and
+make rebuilds each from its release commit.
 
 ## Releases
 
 | Version | Release commit | Rebuild and sign-off | Status | Runs |
 |---|---|---|---|---|
-| 1.3, 1.6 GHz grade (main line) | not yet | `make signoff-1.3` | whole sign-off passes at both grades; release sign-off not run | 26, 27 |
-| 1.2, power recovery | b78e540 | `make release-1.2` | signed off | 21, 22, 24, 25 |
+| 1.3, 1.6 GHz grade (main line) | e3341e0 | `make signoff-1.3` | signed off at both grades | 26, 27, 28, 29 |
+| 1.2, power recovery | b78e540 | `make release-1.2` | signed off | 21, 22, 24, 25, 29 |
 | 1.1, DONE packet (ECO on 1.0) | 306079e | `make release-1.1` | signed off | 15, 16, 18, 19, 24 |
 | 1.0 | eed71c6 | `make release-1.0` | signed off | 11, 12, 13, 19, 23, 24 |
 
@@ -116,18 +118,23 @@ placed trials of 1.2's RTL at 625 ps (run 26), the packet and reset port
 changes, the flow at 625 ps with synthesis at 694 ps and a hold margin of
 4 ps derived from the measured difference to sign-off, the views and their
 LEF check against 1.2, the whole sign-off of both levels with the record
-written (run 27), the power estimate before the layout (`make
-power-estimate`), and the own checks on the layout: floorplan, grade files,
+written (run 27), the power estimate on the synthesized netlists (`make
+power-estimate`, run on this layout's netlist after the layout was built),
+and the own checks on the layout: floorplan, grade files,
 four-state reset, scan shift of 16 chains, equivalence, SLVT share, clock
 skew, enable and broadcast, port paths, the done pulse trace and the READ
-hold test with their faults.
+hold test with their faults; `.ci/run` from a fresh clone of the release
+commit with an empty HOME (run 28, 317 s); the release sign-off of both
+levels with nothing open, from a clean checkout of e3341e0, with views byte
+for byte equal to the committed ones (run 29, manifest in
+`runs/run29_manifest.txt`); and `make signoff` from that clean checkout, which
+signed off both levels of 1.3 and then rebuilt and signed off 1.2, 1.1 and
+1.0 from their release commits, each with the figures of its record and its
+views equal to its release manifest but for the dated GDS, in 6,572 s
+(run 29).
 
 Open:
 
-* The release sign-off of both levels with nothing open, from a clean
-  checkout of the release commit, with the rebuild of 1.2, 1.1 and 1.0
-  (`make signoff`), and `.ci/run` from a fresh clone, have not run on this
-  commit.
 * The mutant `u_control.push` stuck at 1 in the parser's READ exit survives
   the locked bench in sign-off; the project's own test `make read-hold`
   catches it (verification plan, Release 1.3).
@@ -141,6 +148,9 @@ Open:
   step of the flow (run 27).
 * The estimate before the layout left out the repair at 625 ps; sign-off
   came out 2.1 mW over it at 1.44 GHz (run 27).
+* The view check's port timing tolerance is 5% of the period, 31.2 ps at
+  625 ps, and `scan_en` differs from sign-off by 25.3 ps there, so a later
+  layout can fail this item with correct views (run 29, view check).
 * The macros have typical-only timing views and no power figure beyond the
   specification's 3 mW, DRC ran on 81 of 405 windows in each run, and the
   merged GDS carries its write dates, as in the earlier releases (release
@@ -174,7 +184,8 @@ empty HOME, passed all 44 steps, `make ci` in 317 s on 15 cores (run 28).
 `make signoff` builds release 1.3 from a clean checkout, runs the whole
 sign-off of both levels, the own checks, the view and LEF checks and the
 manifest, and then rebuilds and signs off releases 1.2, 1.1 and 1.0 from
-their release commits. From a clean checkout of b78e540, the make of release 1.2, it took 4,994 s for 1.2, 1.0 and 1.1 (run 24).
+their release commits. From a clean checkout of the release commit e3341e0
+it took 6,572 s (run 29).
 Other targets: `make synth`, `make place`, `make final`, `make views`,
 `make bench`, `make early`, `make checks`, `make check-levels`,
 `make pin-table`, `make scan-table`, `make power-estimate`,
