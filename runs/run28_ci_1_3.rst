@@ -53,3 +53,8 @@ of the 1.6 GHz level, whose bench runs at 625 ps:
 The clone had no lock folder beside it, so the lock check was not applicable
 there, as in runs 17, 20 and 25. The early sign-off on the placed design
 (``--early``) and the view rebuild of both levels passed.
+
+``.ci/run`` ran again in the same way on commit bed1d0a, which adds the
+records of runs 28 and 29, the enable report at 694 ps, the shared helper of
+the fault scripts and the tool notes after the release commit: all 44 steps
+passed, ``make ci`` in 270 s (06:52 to 06:57 UTC).
