@@ -143,7 +143,8 @@ Macros, tree, threshold voltage and area
   at FF (141.9 to 161.2, mean 152.2); port registers within 10.6 ps (SS) and
   7.2 ps (FF) of the mean, against 60 and 30 ps. Sign-off: skew 26.4 ps, port
   registers within 10.8 ps at 625 ps against its 31.25 ps, clock slew
-  26.9 ps.
+  26.9 ps, mean clock arrival 260.0 ps at SS and 152.4 ps at FF (the
+  insertion delay that the integration notes give).
 * SLVT: 25,906 of 81,496 cells of the final netlist, 31.8% (limit 35%;
   1.2: 15.1%). RVT 38,450, LVT 17,140.
 * Utilization, floorplan check on the placed design: 63.5% of 36,390 um2
