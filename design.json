@@ -12,6 +12,7 @@
     "rtl/lag_cell.sv",
     "rtl/correlator.sv",
     "rtl/estimator.sv",
+    "rtl/revision_id.sv",
     "rtl/control.sv",
     "rtl/mendon.sv"
   ],
@@ -33,7 +34,8 @@
     "files": [
       "tb/mendon_tb.sv",
       "tb/fakeram_256x64.sv",
-      "tb/icg_model.sv"
+      "tb/icg_model.sv",
+      "rtl/models/tie_cells.sv"
     ],
     "inc": [],
     "data": [

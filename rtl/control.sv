@@ -23,7 +23,6 @@ module control #(parameter int LAGS = 64) (
   localparam logic [7:0] OP_READ_RESP = 8'h82;
   localparam logic [7:0] OP_REPORT = 8'h90;
   localparam logic [7:0] OP_DONE = 8'h91;
-  localparam logic [7:0] VERSION = 8'd2;
   localparam int FILL = 8320;
   localparam int DEPTH_MAX = 8160;
   localparam int LATE_LIMIT = 64;
@@ -732,10 +731,15 @@ module control #(parameter int LAGS = 64) (
   // reads the entry after it.
   assign report_head = report_fifo[report_read_pointer + {1'b0, report_pushed}];
 
+  // REVISION ID
+  logic [7:0] version;
+
+  revision_id #(.VERSION(8'd2)) u_revision_id (.version);
+
   // REGISTER READ
   always_comb begin
     case (read_address)
-      5'h00: read_data = {16'h4D48, VERSION, 8'(LAGS)};
+      5'h00: read_data = {16'h4D48, version, 8'(LAGS)};
       5'h01: read_data = {16'd0, wb, 4'd0, done_waiting, filled, handover_busy, update_busy};
       5'h02: read_data = {8'd0, dropped_count, refused_count, malformed_count};
       5'h03: read_data = slot;

@@ -2,7 +2,7 @@
 # The handover run must fail when control drops a done pulse that falls in an
 # enable gap: STATUS keeps handover busy and the fade back to A is refused.
 BENCH_FAULT = $(BUILD)/checks/bench_fault
-BENCH_FILES = tb/mendon_tb.sv tb/fakeram_256x64.sv tb/icg_model.sv
+BENCH_FILES = tb/mendon_tb.sv tb/fakeram_256x64.sv tb/icg_model.sv rtl/models/tie_cells.sv
 
 .PHONY: handover-gap-fault
 
@@ -69,7 +69,7 @@ handover-gap-trace-fault:
 # sign-off (the parser leaving the READ before its last word is queued).
 READ_HOLD       = $(BUILD)/checks/read_hold
 READ_HOLD_FAULT = $(BUILD)/checks/read_hold_fault
-READ_HOLD_FILES = tests/own/read_hold_tb.sv tb/fakeram_256x64.sv tb/icg_model.sv
+READ_HOLD_FILES = tests/own/read_hold_tb.sv tb/fakeram_256x64.sv tb/icg_model.sv rtl/models/tie_cells.sv
 
 .PHONY: read-hold read-hold-fault
 

@@ -34,7 +34,7 @@ sine-table-fault:
 
 # FOUR-STATE RESET CHECK
 XCHECK_SEED  ?= 1
-XCHECK_BENCH  = tb/xcheck_tb.sv tb/fakeram_256x64.sv tb/icg_model.sv
+XCHECK_BENCH  = tb/xcheck_tb.sv tb/fakeram_256x64.sv tb/icg_model.sv rtl/models/tie_cells.sv
 
 XCHECK_FAULT  = $(CHECKS)/xcheck_fault
 
