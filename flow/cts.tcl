@@ -10,7 +10,6 @@ read_db $::env(INPUT_DIR)/place.odb
 read_sdc $::env(SDC_FUNC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $dont_use
-unset_dont_use $hold_cells
 
 # CLOCK WIRES
 # The platform estimates clock wires at the resistance of the lower layers.
@@ -44,17 +43,68 @@ foreach net [[ord::get_db_block] getNets] {
 puts "clock rule on $ruled nets"
 
 # CONSTRAINTS AFTER THE TREE
-# Port budgets now count from the mean clock arrival at the registers.
+# Port budgets now count from the mean clock arrival at the registers. The
+# SDC picks the register nearest that mean when it is read, so it is read
+# once the wires are estimated: read before, its pick lay 15 ps off sign-off's.
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+read_sdc $::env(SDC_FUNC)
+set_propagated_clock [all_clocks]
 report_clock_latency -digits 1
+
+# SCAN ORDER
+# The chains are stitched again so that neighbours share a tree leaf where
+# they can, and a clock gate where they cannot.
+source [file join [file dirname [info script]] scan_order.tcl]
+set block [ord::get_db_block]
+stitch_scan $block $scan_chains $scan_strip $scan_gate_penalty $scan_leaf_penalty
+estimate_parasitics -placement
+
+# SCAN ENABLE ROOT
+# The enable leaves its port at the mean clock arrival, so late leaves miss
+# hold at the fast corner. Delay cells after the port buffer serve every
+# leaf at once, where repair would buffer each late leaf on its own.
+set root_net ""
+foreach iterm [[[$block findBTerm scan_en] getNet] getITerms] {
+    if {[$iterm isInputSignal]} { set root_net [[[$iterm getInst] findITerm Y] getNet] }
+}
+if {$root_net eq ""} { error "scan_en has no port buffer" }
+proc enable_hold {root_net} {
+    set paths [find_timing_paths -path_delay min -corner ff -through [get_nets [$root_net getName]] \
+        -group_path_count 1]
+    if {[llength $paths] == 0} { error "no hold path through [$root_net getName]" }
+    return [get_property [lindex $paths 0] slack]
+}
+set delay_master [[ord::get_db] findMaster $scan_enable_delay]
+set location [[net_driver $root_net] getLocation]
+set added 0
+puts [format "scan enable hold at ff %.1f ps" [enable_hold $root_net]]
+while {[enable_hold $root_net] < $hold_margin && $added < $scan_enable_cells} {
+    set cell [odb::dbInst_create $block $delay_master "scan_enable_delay_$added"]
+    $cell setLocation {*}$location
+    $cell setPlacementStatus PLACED
+    set output [odb::dbNet_create $block "scan_enable_delayed_$added"]
+    foreach iterm [$root_net getITerms] {
+        if {[$iterm isInputSignal]} {
+            $iterm disconnect
+            $iterm connect $output
+        }
+    }
+    [$cell findITerm A] connect $root_net
+    [$cell findITerm Y] connect $output
+    global_connect
+    estimate_parasitics -placement
+    incr added
+    puts [format "scan enable hold at ff %.1f ps after %d delay cells" [enable_hold $root_net] $added]
+}
 
 # REPAIR
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_cells
 detailed_placement
 check_placement -verbose
 

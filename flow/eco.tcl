@@ -12,16 +12,18 @@ read_sdc $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $dont_use
-unset_dont_use $hold_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # The platform has one set of extraction rules, so both corners read the
-# same parasitics.
+# same parasitics. The SDC is read again on them, so that the port budgets
+# count from the register nearest the extracted mean arrival.
 proc extract {spef} {
     extract_parasitics -ext_model_file $::env(RCX_RULES)
     write_spef $spef
     read_spef -corner ss $spef
     read_spef -corner ff $spef
+    read_sdc $::env(SDC_FUNC)
+    set_propagated_clock [all_clocks]
 }
 
 # Sign-off's fast corner, with its own minimum-RC extraction, reads hold up
@@ -65,7 +67,9 @@ if {![timing_clean routed]} {
     global_route -start_incremental
     repair_design
     repair_timing -setup -setup_margin $setup_margin
+    unset_dont_use $hold_cells
     repair_timing -hold -hold_margin $hold_margin
+    set_dont_use $hold_cells
     detailed_placement
     global_route -end_incremental
     detailed_route -output_drc $results/eco_drc.rpt \

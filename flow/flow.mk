@@ -55,10 +55,11 @@ endef
 
 $(eval $(call stamp_rule,floorplan,flow/floorplan.tcl flow/pin_order.txt $(NETLIST)))
 $(eval $(call stamp_rule,pdn,flow/pdn.tcl $(FLOW_OUT)/floorplan/floorplan.odb))
-$(eval $(call stamp_rule,place,flow/place.tcl flow/scan_swap.tcl flow/scan_stitch.tcl $(TIMING_INPUTS) \
+$(eval $(call stamp_rule,place,flow/place.tcl flow/scan_swap.tcl flow/spares.tcl flow/scan_order.tcl \
+                               flow/scan_stitch.tcl $(TIMING_INPUTS) \
                                $(FLOW_OUT)/pdn/pdn.odb))
 $(eval $(call stamp_rule,place_report,scripts/endpoint_slack.tcl $(TIMING_INPUTS) $(FLOW_OUT)/place/place.odb))
-$(eval $(call stamp_rule,cts,flow/cts.tcl $(CORNER_INPUTS) $(FLOW_OUT)/place/place.odb))
+$(eval $(call stamp_rule,cts,flow/cts.tcl flow/scan_order.tcl $(CORNER_INPUTS) $(FLOW_OUT)/place/place.odb))
 $(eval $(call stamp_rule,cts_report,scripts/clock_skew.tcl $(CORNER_INPUTS) $(FLOW_OUT)/cts/cts.odb))
 $(eval $(call stamp_rule,route,flow/route.tcl $(CORNER_INPUTS) $(FLOW_OUT)/cts/cts.odb))
 $(eval $(call stamp_rule,final,flow/eco.tcl $(CORNER_INPUTS) $(RCX_RULES) $(FLOW_OUT)/route/route.odb))
@@ -77,7 +78,7 @@ $(eval $(call stamp_rule,views_shift,flow/views_corner.tcl flow/views_label.tcl 
 # STAGES
 # Each stage reads the database of the one before from INPUT_DIR and writes its
 # database, DEF, netlist and log into its own folder.
-SUMMARY = ^die \|^cells \|^slvt \|^scan \|^south \|^worst \|^tns \|^Design area\|^Net  \|^Percentage drop\|^clock \|^skew \|^Total  \|^drc \|^antenna \|^eco 
+SUMMARY = ^die \|^cells \|^spare\|^revision \|^slvt \|^scan \|^south \|^worst \|^tns \|^Design area\|^Net  \|^Percentage drop\|^clock \|^skew \|^Total  \|^drc \|^antenna \|^eco 
 
 define run_stage
 	mkdir -p $(FLOW_OUT)/$(1)
@@ -207,6 +208,11 @@ include flow/views.mk
 # PICTURES
 $(FLOW_OUT)/%.png: $(FLOW_OUT)/%.def scripts/picture.tcl
 	LEF_FILES="$(LEF_FILES)" DEF=$< PNG=$@ QT_QPA_PLATFORM=offscreen \
+	    $(PIN) $(OPENROAD) -gui -no_init scripts/picture.tcl > $(basename $@)_picture.log 2>&1
+	@echo "picture in $@"
+
+$(FLOW_OUT)/final/final_spares.png: $(FLOW_OUT)/final/final.def scripts/picture.tcl
+	MARK=spares LEF_FILES="$(LEF_FILES)" DEF=$< PNG=$@ QT_QPA_PLATFORM=offscreen \
 	    $(PIN) $(OPENROAD) -gui -no_init scripts/picture.tcl > $(basename $@)_picture.log 2>&1
 	@echo "picture in $@"
 

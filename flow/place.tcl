@@ -14,6 +14,9 @@ source [file join [file dirname [info script]] scan_swap.tcl]
 
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $place_density
+
+# SPARE CELLS AND SCAN
+source [file join [file dirname [info script]] spares.tcl]
 source [file join [file dirname [info script]] scan_stitch.tcl]
 write_def $results/global.def
 
@@ -44,13 +47,17 @@ report_design_area
 # CELL COUNTS
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set counts [dict create cells 0 slvt 0 taps 0 macros 0]
-set areas  [dict create cells 0.0 slvt 0.0]
+set counts [dict create cells 0 slvt 0 taps 0 macros 0 spares 0]
+set areas  [dict create cells 0.0 slvt 0.0 spares 0.0]
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock]} { dict incr counts macros; continue }
     if {[$master getName] eq $tap_master} { dict incr counts taps; continue }
     set area [expr {[$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
+    if {[string match spare_g* [$inst getName]]} {
+        dict incr counts spares
+        dict set areas spares [expr {[dict get $areas spares] + $area}]
+    }
     dict incr counts cells
     dict set areas cells [expr {[dict get $areas cells] + $area}]
     if {[string match *_SL [$master getName]]} {
@@ -60,6 +67,7 @@ foreach inst [$block getInsts] {
 }
 puts [format "cells %d (%.1f um2), taps %d, macros %d" [dict get $counts cells] \
     [dict get $areas cells] [dict get $counts taps] [dict get $counts macros]]
+puts [format "spare cells %d (%.1f um2)" [dict get $counts spares] [dict get $areas spares]]
 puts [format "slvt share %.1f%% of cells, %.1f%% of cell area" \
     [expr {100.0 * [dict get $counts slvt] / [dict get $counts cells]}] \
     [expr {100.0 * [dict get $areas slvt] / [dict get $areas cells]}]]

@@ -12,7 +12,6 @@ read_sdc $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $dont_use
-unset_dont_use $hold_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 proc report_markers {file} {
@@ -40,13 +39,19 @@ proc report_slack {stage} {
 # congested route.
 global_route -congestion_report_file $results/congestion.rpt -verbose
 estimate_parasitics -global_routing
+
+# The port budgets' reference register is picked anew on the routed wires.
+read_sdc $::env(SDC_FUNC)
+set_propagated_clock [all_clocks]
 report_slack global
 
 # REPAIR ON GLOBAL ROUTES
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_cells
 detailed_placement
 global_route -end_incremental -congestion_report_file $results/congestion_repair.rpt
 estimate_parasitics -global_routing

@@ -74,8 +74,33 @@ set m9_resistance    8.9e-3
 # PLACEMENT
 set place_density    0.70
 set setup_margin     0
-set scan_chains      16
 set dont_use         {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+# SPARE CELLS
+# Groups stand on a square grid over the standard-cell area, at half the pitch
+# in x behind the packet pins. A point is added wherever a register is still
+# farther than spare_cover from every group, which leaves room under the 20 um
+# reach for the legalizer's moves.
+set spare_pitch      20.0
+set spare_dense_box  {158 0 254 44}     ;# um, twice the density
+set spare_cover      17.0
+set spare_flavours   {SL L}
+set spare_cells {
+    nand2 NAND2x1 nand2 NAND2x1 nor2 NOR2x1 nor2 NOR2x1 inv INVx1 inv INVx1
+    aoi22 AOI22x1 oai22 OAI22x1 xor2 XOR2x2 buf BUFx4 flop SDFHx1 tie TIELOx1
+}
+set revision_pattern {u_control.u_revision_id.g_bit*}
+
+# SCAN
+# The chains follow one path through the clock gates, taken in strips from
+# south to north, and are cut into equal lengths. A link across gates or tree
+# leaves costs as much wire as the penalties below when a spare flop is put in.
+set scan_chains      16
+set scan_strip       20.0               ;# um
+set scan_gate_penalty 30.0              ;# um
+set scan_leaf_penalty 10.0              ;# um
+set scan_enable_delay HB4xp67_ASAP7_75t_L
+set scan_enable_cells 12                ;# most delay cells at the enable's root
 
 # CLOCK TREE
 set clock_buffers    {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
@@ -90,6 +115,9 @@ set clock_gate_cells ICG*
 # over the SDC's 8 ps uncertainty is twice the largest of those differences,
 # rounded up, and the final stage repairs every endpoint under it.
 set hold_margin      4                  ;# ps, at both corners
+# The delay cells are freed for hold repair alone. Setup repair and its
+# sizing took HB1 as the smallest buffer wherever slack allowed (1,359 cells in
+# release 1.3), which hid the hold buffers among them.
 set hold_cells       {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 
 # FILL

@@ -143,6 +143,14 @@ def main():
            "%.1f%% of %.0f um2 (target %.1f +- %.1f), %d unplaced"
            % (util, core_area, target, tolerance, unplaced))
 
+    # SPARES
+    spares = [c for c in cells if re.match(r"spare_g\d+_", c[0])]
+    spare_area = sum(sizes[c[1]][0] * sizes[c[1]][1] for c in spares)
+    groups = {re.match(r"spare_g(\d+)_", c[0]).group(1) for c in spares}
+    report("spares", len(spares) > 0 and len(spares) == 12 * len(groups),
+           "%d cells in %d groups, %.1f um2, %.2f points of the utilization"
+           % (len(spares), len(groups), spare_area, 100.0 * spare_area / core_area))
+
     # MACROS
     problems = []
     if len(macros) != 16:

@@ -44,9 +44,12 @@ foreach pin [all_registers -clock_pins] {
 }
 set block [ord::get_db_block]
 set macro_sinks 0
+set spare_sinks {}
 foreach pin $sinks {
-    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+    set name [get_full_name [get_cells -of_objects $pin]]
+    set inst [$block findInst $name]
     if {[[$inst getMaster] isBlock]} { incr macro_sinks }
+    if {[string match spare_g*_flop_* $name]} { lappend spare_sinks [get_full_name $pin] }
 }
 
 # PORT REGISTERS
@@ -101,6 +104,12 @@ foreach corner {ss ff} {
     puts $report [format "skew %s %s %.1f ps over %d sinks (%d macros), limit %s ps, earliest %.1f at %s, latest %.1f at %s" \
         $corner $verdict $skew [llength $sinks] $macro_sinks $skew_limit $low $first $high $last]
     puts $report [format "clock %s insertion mean %.1f ps, range %.1f to %.1f ps" $corner $mean $low $high]
+    if {[llength $spare_sinks] > 0} {
+        set times {}
+        foreach name $spare_sinks { lappend times $arrival($corner,$name) }
+        puts $report [format "spares %s %d spare flops among the sinks, arrival %.1f to %.1f ps" $corner \
+            [llength $spare_sinks] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+    }
     set verdict [expr {$spread <= $spread_limit ? "PASS" : "FAIL"}]
     if {$verdict eq "FAIL"} { set failed 1 }
     puts $report [format "ports %s %s %.1f ps from the mean over %d port registers, limit %s ps, at %s" \

@@ -3,10 +3,10 @@ foreach lib $::env(LIB_FILES) { read_liberty $lib }
 # with ideal clocks and estimated wires.
 if {[info exists ::env(SPEF)]} {
     read_db $::env(DB)
+    read_spef $::env(SPEF)
     set ::clock_tree_built 1
     read_sdc $::env(SDC_FUNC)
     set_propagated_clock [all_clocks]
-    read_spef $::env(SPEF)
 } else {
     read_db $::env(RESULTS_DIR)/place.odb
     read_sdc $::env(SDC_FUNC)

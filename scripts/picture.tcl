@@ -11,12 +11,18 @@ gui::set_display_controls "Misc/Instances/Pins" visible false
 
 # UNITS
 # Only registers keep their unit's name in the flat netlist, so each colour
-# marks where the placer put one unit's registers.
-set group 0
-foreach unit {u_beamformer u_buffer_a u_buffer_b u_interpolator u_rotator
-              u_combiner u_correlator u_estimator u_control} {
-    select -type Inst -name "${unit}*" -highlight $group
-    incr group
+# marks where the placer put one unit's registers. MARK=spares marks the spare
+# groups and the revision ID's ties instead.
+if {[info exists ::env(MARK)] && $::env(MARK) eq "spares"} {
+    select -type Inst -name "spare_g*" -highlight 0
+    select -type Inst -name "u_control.u_revision_id*" -highlight 1
+} else {
+    set group 0
+    foreach unit {u_beamformer u_buffer_a u_buffer_b u_interpolator u_rotator
+                  u_combiner u_correlator u_estimator u_control} {
+        select -type Inst -name "${unit}*" -highlight $group
+        incr group
+    }
 }
 
 set die [[ord::get_db_block] getDieArea]

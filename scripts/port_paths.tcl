@@ -1,11 +1,12 @@
 # The worst setup and hold path from each packet, reset and enable input, and
 # to each packet and sample output, of a routed database with its SPEF, at
 # one corner. DB, SPEF, SDC_FUNC, CORNER_LIBS and REPORT come from the
-# environment. The ports' budgets count from the mean clock arrival, as in
-# the flow. Given sign-off's database, parasitics and written SDC, it times
-# the ports as sign-off does.
+# environment. The ports' budgets count from the mean clock arrival, so the
+# SDC is read after the parasitics, as in the flow. Given sign-off's
+# database, parasitics and written SDC, it times the ports as sign-off does.
 foreach lib $::env(CORNER_LIBS) { read_liberty $lib }
 read_db $::env(DB)
+read_spef $::env(SPEF)
 set ::clock_tree_built 1
 # Sign-off's written SDC is in ns and fF (SDC_UNITS=ns), the project's in ps.
 if {[info exists ::env(SDC_UNITS)] && $::env(SDC_UNITS) eq "ns"} {
@@ -16,7 +17,6 @@ if {[info exists ::env(SDC_UNITS)] && $::env(SDC_UNITS) eq "ns"} {
     read_sdc $::env(SDC_FUNC)
 }
 set_propagated_clock [all_clocks]
-read_spef $::env(SPEF)
 
 set out [open $::env(REPORT) w]
 puts $out [format "%-16s %-5s %9s %9s  %s" port side "setup ps" "hold ps" "worst setup path end"]
