@@ -46,7 +46,7 @@ UNITS ?=
 SYNTH_SETTINGS = lags=$(LAGS) vt=$(SYNTH_VT) effort=$(SYNTH_EFFORT) goal=$(SYNTH_GOAL) tries=$(SYNTH_TRIES) \
                  seed=$(SYNTH_SEED) units=$(UNITS) threads=$(THREADS) $(TOOL_VERSIONS)
 
-.PHONY: signoff-1.3 all synth synth-units floorplan place early early-synth bench views-rebuilt check model gate gate-fault clock-skew-fault ci signoff clean FORCE
+.PHONY: all synth synth-units floorplan place early early-synth bench views-rebuilt check model gate gate-fault clock-skew-fault ci signoff clean FORCE
 all: synth
 
 synth: $(NETLIST)
@@ -78,6 +78,7 @@ include scripts/bench.mk
 include scripts/docs.mk
 include scripts/releases.mk
 include scripts/power.mk
+include scripts/spares.mk
 
 # SIGN-OFF
 SIGNOFF := signoff
@@ -130,19 +131,17 @@ CI_TARGETS = check model bench synth place check-floorplan check-floorplan-fault
              equiv xcheck xcheck-fault scan-shift scan-shift-fault slvt-share slvt-share-fault clock-skew-fault \
              sine-table sine-table-fault handover-gap-fault views views-rebuilt views-check-fault manifest-fault \
              pin-table-fault dump-window-fault check-levels-fault handover-gap-trace handover-gap-trace-fault \
-             read-hold read-hold-fault
+             read-hold read-hold-fault spare-reach spare-reach-fault scan-links hold-buffer-table
 include scripts/ci.mk
 
 # Everything from a clean checkout: the release sign-off of the main line,
-# release 1.3, at both speed grades on its one layout, with nothing open, and
-# the checks of our own that sign-off does not make, then the rebuild and
-# sign-off of releases 1.2, 1.1 and 1.0 from their release commits.
+# release 1.4, at both speed grades on its one layout, with nothing open, and
+# the checks of our own that sign-off does not make. The earlier releases are
+# rebuilt and signed off from their release commits by make releases.
 SIGNOFF_BARS ?= --release
 
-signoff: signoff-1.3 release-1.2 release-1.1 release-1.0
-
-signoff-1.3: final views check-floorplan check-levels xcheck scan-shift slvt-share equiv lef-compare \
-             handover-gap-trace read-hold
+signoff: final views check-floorplan check-levels xcheck scan-shift slvt-share equiv lef-compare \
+         handover-gap-trace read-hold spare-reach hold-buffer-table scan-links
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_BARS)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG_1440) -j $(THREADS) $(SIGNOFF_BARS)
 	$(MAKE) --no-print-directory views-check manifest RUN="make signoff"
