@@ -9,7 +9,8 @@ routed database of release 1.0, was reviewed in the same way and added R11 and
 R12, with the notes that follow the table. The plan of release 1.2, the power
 recovery at the same clock, outline and pins, added R13 and R14. The plan of
 release 1.3, the 1.6 GHz grade of the same layout, added R15 to R18. The
-column "Status" says what has been run.
+plan of release 1.4, a new base layout of the 1.3 function for metal-only
+ECOs, added R19 to R22. The column "Status" says what has been run.
 
 Findings
 --------
@@ -297,6 +298,70 @@ Findings
        to 4.0 mW) and 99.8 mW at 1.6 GHz, against an estimate of 93.0 and
        98.0 mW; the combinational class took 2.9 mW of repair at 625 ps that
        the netlists do not show (run 27)
+   * - R19
+     - high
+     - The scan stitch takes every SDFH cell after global placement, and the
+       scan chain check fails when any SDFH cell is off a chain, so about 100
+       spare scan flops either join the chains unplanned or fail ``make
+       scan-shift``. A dont_touch spare flop on the clock net stops the tree
+       builder.
+     - The spare gates are dont_touch and the spare flops are not. The
+       stitch, the reorder and the project's scan, floorplan and skew scripts
+       find the spares by name.
+     - scan shift through all 16 chains with the spare flops in them (``make
+       scan-shift``); the scan chain table (``make scan-table``); the tree
+       stage's log
+     - fixed in the plan; see the closure record
+   * - R20
+     - medium
+     - With the scan-path buffers cut to a quarter (1,964 cells, 114.5 um2
+       removed) and about 115 um2 of spares added, the routed cell area lands
+       about 1 um2 over 1.3's 12,286 um2 before any other change, while
+       routing alone put in 2,909 repair buffers in 1.3. A reach of 15 um
+       needs at least 92 groups, 108 on a regular grid still leave 429
+       registers out, and twice the density near control makes 110 to 120.
+     - The routed cell area other than the spares is held to 12,286 um2, with
+       the spares' area in a row of its own. The reach is 20 um, with about
+       80 groups.
+     - sign-off's ``cell_area_um2`` and the spares' area in the closure
+       record; ``make spare-reach`` and ``make spare-reach-fault``
+     - fixed in the plan; see the closure record
+   * - R21
+     - high
+     - A spare flop stitched in by metal at ECO time gets two new scan links.
+       In 1.3, 63% of the links from ungated to gated flops needed a hold
+       buffer (211 of 333), and 34% of those between gates did. 96% of the
+       flops sit under one of the 180 gates, so about 86% of such ECOs would
+       miss shift hold at FF with no delay cell at hand.
+     - The spare flops hang on the ungated clock with D tied low, and are
+       stitched in the base layout, about five a chain, so that their links
+       are repaired with the rest. An ECO rewires only D and QN, and a
+       register under a gate is built with the hold multiplexer.
+     - hold at FF in the ``shift`` mode of sign-off on the base layout; the
+       spare flop procedure (integration notes, ECO guide)
+     - fixed in the plan; see the closure record
+   * - R22
+     - medium
+     - The plan's first group of 1.14 um2 fits only xp33 and xp5 gates. A
+       NAND2 at SS with a 20 ps input slew and 5.76 fF takes 100 ps at xp33
+       LVT, against 42.6 ps at x1 LVT and 36.0 ps at x1 SLVT, and the flow
+       bars the xp sizes from its repair.
+     - Drive 1 or more, half of the groups SLVT and half LVT (SLVT to about
+       32.5% of cells), about 1.4 um2 a group.
+     - the spare mix and its area (integration notes, ECO guide); the SLVT
+       share of the final netlist (``make slvt-share``)
+     - fixed in the plan; see the closure record
+
+Release 1.4 notes
+-----------------
+
+The release 1.4 review also noted these points, which are not faults:
+
+* Grouping the chains by gate removes most changes of gate along them.
+  Regrouped alone, run 27's chains keep 485, and their wire gets slightly
+  shorter (26,848 against 27,379 um).
+* A delay at the root of the scan enable's tree is safe, since sign-off holds
+  ``scan_en`` at 0 in ``func`` and shift runs at 5 ns.
 
 Release 1.3 notes
 -----------------

@@ -166,13 +166,26 @@ outputs during and after the reset are described in the same section.
 Scan
 ----
 
-Every flip-flop of the block (13,991 in release 1.3) is on one of 16 scan chains, and the
-macros are on none. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. In
+Every flip-flop of the block is on one of 16 scan chains, and the macros are
+on none. Release 1.3 has 13,991 flops. Release 1.4 adds the spare flops of the
+ECO guide below, four or five a chain, which shift like any other flop. Chain k
+runs from ``scan_in[k]`` to ``scan_out[k]``. In
 functional mode ``scan_en`` must be held low, as it is in the sign-off of the
 ``func`` mode. In shift ``scan_en`` is high and ``clk`` runs at 5 ns, and the
 ``shift`` SDC gives every data port a budget of 1 ns (a fifth of the period)
 from the mean clock arrival. The clock gates take ``scan_en`` on their test enable,
 so every gated register shifts.
+
+From release 1.4 the chains follow the clock gates. The functional flops
+form one sequence, grouped by the gate that clocks them (or the clock root
+for the ungated registers), with the gates taken in a serpentine over
+horizontal strips of the die, and within a gate the tree leaves and their
+flops nearest first. The sequence is cut into 16 chains, each chain takes
+four or five spare flops, and every chain holds 879 or 880 flops.
+Neighbours on a chain then mostly share a leaf, so few of their links need
+hold buffers (microarchitecture, Scan order and spare cells). The flops are stitched in this order at global
+placement and reordered once the clock tree is built, so the length of each
+chain, and with it the polarity of its output, is known only from the layout.
 
 A chain with an odd number of flops gives its bits out inverted, because the
 kit's scan flop has only an inverted output. The table below is generated
@@ -223,6 +236,159 @@ Liberty ports to the RTL, and the SS port timing to sign-off's port timing of
 the same layout within 5% of the period. ``make manifest RUN=...`` lists
 every view with its size, checksum, commit and sign-off run.
 
+ECO guide
+---------
+
+From release 1.4 the layout is a base for fixes made in metal alone. It holds
+spare cells over the whole standard-cell area, a revision ID whose version is
+set in metal, and scan chains that already contain the spare flops. The
+number of groups, their area and the reach measured on the layout are given
+in the closure record of release 1.4.
+
+Spare cells
+~~~~~~~~~~~
+
+The spares stand in groups of twelve cells, one of them a tie cell. A group
+is either LVT (masters ending in ``_ASAP7_75t_L``) or SLVT (``_ASAP7_75t_SL``),
+and the two alternate in a checkerboard over the grid, so both flavours lie
+near every point. An ECO cannot change a cell's
+threshold voltage, so it chooses the flavour by choosing the group.
+
+========= ========= ================================= ====== ===============
+Kind      Master    Names                             Count  Area each (um2)
+========= ========= ================================= ====== ===============
+nand2     NAND2x1   ``spare_gNNN_nand2_0`` and ``_1`` 2      0.0875
+nor2      NOR2x1    ``spare_gNNN_nor2_0`` and ``_1``  2      0.0875
+inv       INVx1     ``spare_gNNN_inv_0`` and ``_1``   2      0.0437
+aoi22     AOI22x1   ``spare_gNNN_aoi22_0``            1      0.1458
+oai22     OAI22x1   ``spare_gNNN_oai22_0``            1      0.1458
+xor2      XOR2x2    ``spare_gNNN_xor2_0``             1      0.1604
+buf       BUFx4     ``spare_gNNN_buf_0``              1      0.1021
+flop      SDFHx1    ``spare_gNNN_flop_0``             1      0.3645
+tie       TIELOx1   ``spare_gNNN_tie_0``              1      0.0437
+Group                                                 12     1.40 in all
+========= ========= ================================= ====== ===============
+
+NNN is the group number in three digits, so ``spare_g017_nand2_1`` is the
+second NAND2 of group 17. In the base, the group's tie drives every input of
+its gates and the D pin of its flop, and the gates' outputs are left open. The
+gates and the tie are dont_touch. The flop is not, because a dont_touch flop
+on a clock net stops the tree builder. It hangs on the ungated clock, at the
+root of the tree like the ungated registers, with SE on ``scan_en`` and its SI
+and QN in a chain (Scan).
+
+Every gate has a drive of 1 or more. The flow keeps the xp sizes out of its
+repair, and at 625 ps an ECO cannot use a gate that is 2.5 times slower than
+the one the flow would have chosen. A NAND2 at SS with a 20 ps input slew and
+a load of 5.76 fF takes 100 ps at xp33 LVT, 42.6 ps at x1 LVT and 36.0 ps at
+x1 SLVT.
+
+The groups are placed after global placement on a grid of 20 um over the
+standard-cell area, at half the pitch in x behind the packet pins (x = 158
+to 254 um, y up to 44 um), where control and the report logic lie. Points
+inside the macros are dropped, and a group is added wherever a register
+would otherwise lie more than 17 um from one, which leaves room for the
+legalizer's moves. This gives 77 groups, 39 LVT and 38 SLVT, 924 cells and
+107.8 um2. Every register lies within 20 um of a group, measured in a
+straight line from the register's centre to the group's centroid, and
+``make spare-reach`` checks this on the final DEF. The closure record of
+release 1.4 gives the place of every group and the reach.
+
+Revision ID
+~~~~~~~~~~~
+
+The version field of the ID register (address 0x00, bits 15:8) comes from
+eight pairs of tie cells near control, one TIEHIx1_ASAP7_75t_R
+(``u_control.u_revision_id.g_bit[i].u_high``) and one TIELOx1_ASAP7_75t_R
+(``u_control.u_revision_id.g_bit[i].u_low``) for each bit i. The two cells of
+a pair are placed side by side, and all sixteen are dont_touch. Each bit's net
+is joined to one cell of its pair, bit 1 to its ``u_high`` and the other seven
+to their ``u_low``, which gives version 2. To set another version, the ECO
+moves each bit that changes from the output of its present tie to the output
+of the other tie of the pair, in metal and vias only, and leaves the first tie
+driving nothing.
+Version 3, for example, moves bit 0 from ``g_bit[0].u_low`` to
+``g_bit[0].u_high``. The patched RTL gives ``u_revision_id`` the same
+``VERSION``, and the equivalence check holds the routed netlist to it.
+
+Using a spare flop
+~~~~~~~~~~~~~~~~~~
+
+A spare flop that is put to use keeps its place in its chain. The ECO moves
+its D from the group's tie to the new logic and adds loads to its QN, and
+nothing else. QN still feeds the next SI, so the scan links that were
+repaired for hold in the base stay as they are. The flop has only an inverted
+output, so the new logic takes QN as the complement of the register.
+
+For a register on the ungated clock that is all. A register that the fix
+needs under a clock gate also stays on the ungated clock, and holds its value
+through a multiplexer made of its group's AOI22 and two inverters. EN is the
+enable of that gate's ICG (its ENA net), and d is the register's next value
+from the new logic:
+
+====== ===================================================================
+Pin    Net
+====== ===================================================================
+A1     EN
+A2     not d, from ``inv_0``, or straight from the new logic if it has it
+B1     not EN, from ``inv_1``
+B2     the flop's own QN
+Y      the flop's D
+====== ===================================================================
+
+D is d while EN is high and Q (not QN) while EN is low, so the register
+loads in exactly the cycles in which the gate opens. In shift, SE selects SI
+and the multiplexer plays no part. Moving the flop's clock under the gate
+instead would put both of its scan links across branches of the tree, with no
+delay cell at hand to repair them. In release 1.3, 63% of the scan links from
+an ungated flop to a gated one missed hold at FF without a buffer, and 34% of
+those between two gates.
+
+Metal-only rounds
+~~~~~~~~~~~~~~~~~
+
+A metal-only ECO may change the wires and vias of the kit's M1 to M9 and V0
+to V8, as far as it needs them, and so the connections of existing cells, the
+spares and the revision ID ties among them. It adds, removes, moves, resizes
+and re-flavours no cell, so it brings no new master and leaves the placement
+and the fill as they are. The power grid and the pins stay, and the locked
+limits still keep signal nets on M7 and below.
+
+Each round is signed off with a configuration of its own, which includes the
+locked limits of the base and has a ``[frozen]`` table, as the release 1.1 ECO
+had. Its ``start`` is the routed DEF of the base, and ``keep`` holds these
+items:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Item
+     - Held since the base
+     - Under ``except``
+   * - ``ports``, ``pins``, ``pin_order``, ``outline``
+     - the ports, every pin shape, the edge and order of the pins, the die
+       and the core
+     - nothing
+   * - ``placement``
+     - every cell of the base at its place, none removed
+     - nothing, since a spare that is put to use stays where it is
+   * - ``base_layers``
+     - the same masters in the same places, fillers included
+     - nothing, since a cell added, resized or re-flavoured is not allowed in
+       a metal-only round at all
+   * - ``clock_tree``
+     - the tree's cells, their places and the sinks on each
+     - nothing, since the spare flops are sinks of the root already and a
+       register under a gate uses the hold multiplexer
+
+``layers`` holds V7, M8, V8 and M9, which carry only the supply mesh and its
+vias. ``netlist`` and ``logic`` are not kept, because the round changes
+connections and function on purpose, and the equivalence checks prove the
+routed netlist against the synthesis of the patched RTL and against the RTL.
+Goals hold ``cells_added``, ``cells_removed``, ``cells_resized`` and
+``cells_moved`` at 0, and ``except`` stays empty.
+
 Release 1.2
 -----------
 
@@ -270,6 +436,29 @@ Release 1.3 (MENDON-HHC runs, run 27) is the 1.6 GHz grade of the release
 * The chains hold 13,991 flops, in chains of 874 and 875 (the table above).
 * Release 1.2 is rebuilt from its release commit (``make release-1.2``),
   whose integration notes describe it, as are 1.0 and 1.1.
+
+Release 1.4
+-----------
+
+Release 1.4 (closure record of release 1.4) is a new base layout of the
+release 1.3 function, built so that later fixes can be made as metal-only
+ECOs (ECO guide). For integration it changes the following:
+
+* The outline, pins, pin order, supply straps, power grid and macro
+  placement are those of 1.3. The LEF keeps the outline and every pin shape
+  of 1.3's (``make lef-compare``), and its obstructions in the die margin
+  follow the new routing.
+* The levels, the clock, the modes and the port budgets are those of 1.3, and
+  one set of views, written by the same rules, serves both grades. The clock
+  insertion delay and the power at each grade are given in the closure
+  record. The power goals stay 100 mW at 1.44 GHz and 106 mW at 1.6 GHz.
+* The layout holds 77 spare groups of twelve cells, 107.8 um2, and
+  the sixteen tie cells of the revision ID. The ID still reads version 2.
+* The chains are ordered by clock gate and contain the spare flops, about
+  five a chain (Scan, with the chain table).
+* The tree of ``scan_en`` begins with delay cells after the port's buffer,
+  which repair its hold at FF before the general hold repair. This is safe,
+  because ``scan_en`` is held at 0 in ``func`` and shift runs at 5 ns.
 
 Caveats
 -------

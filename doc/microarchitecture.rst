@@ -27,6 +27,9 @@ correlator      rtl/correlator.sv       A delay and source register, B chain,
 lag_cell        rtl/lag_cell.sv         one lag: products and accumulators
 estimator       rtl/estimator.sv        peak search, CORDIC, Doppler
 clock_gate      rtl/clock_gate.sv       wrapper of the kit's ICG cell
+revision_id     rtl/revision_id.sv      version field of the ID register, eight
+                                        pairs of tie cells (simulation model of
+                                        the ties in rtl/models/tie_cells.sv)
 ============== ======================= ===========================================
 
 Every unit has the ports ``clk``, ``en``, ``rst`` and ``test_en``. ``en`` is
@@ -196,7 +199,17 @@ into the output register clears it a cycle later, as does reset. STATUS bit 3 re
 flag. The DONE's words come straight from the handover slot, direction and
 period registers, so the HANDOVER refusal gains the flag as a third term
 beside handover busy and late, and those registers cannot change before the
-last word is loaded. The ID register's version constant is 2.
+last word is loaded.
+
+The ID register's version comes from ``u_revision_id`` in control, whose
+parameter ``VERSION`` is 2. Each bit is a generate block ``g_bit[i]`` with a
+TIEHIx1 cell ``u_high`` and a TIELOx1 cell ``u_low``, both kept through
+synthesis, and the bit takes the one that ``VERSION`` selects. The layout
+keeps both cells of every pair, so a later version can be set by moving each
+bit's net to the other tie in metal. Synthesis reads the ties from the kit's
+Liberty. The simulator takes them from ``rtl/models/tie_cells.sv``, which
+stands beside the RTL, outside the locked testbench, and is listed with the
+bench files.
 
 Clock gates
 -----------
@@ -255,6 +268,50 @@ before, so their behaviour is unchanged. These enables are logic of control's
 own registers and of the estimator's report strobe, with a full cycle less
 the gate's clock lead to settle.
 
+Scan order and spare cells
+--------------------------
+
+Release 1.4 orders the scan chains by clock gate. In 1.3 the chains were cut
+into bands from south to north and ordered by x within each half band,
+whatever the gate or tree leaf of each flop, so neighbours often sat under
+different gates and leaves, up to 26 ps apart. A link from QN to SI then
+needed buffers for the 8 ps hold uncertainty and the 4 ps margin at FF. Of
+the 4,185 HB cells in the final netlist of 1.3, 1,892 fed SI pins alone,
+573 the tree of ``scan_en`` alone and 161 both those and other logic, and
+1,930 of those on links lay on the 4,364 links that cross from one gate to
+another (MENDON-HHC runs, run 30).
+
+The functional flops are grouped by the gate that clocks them: the 164 gates
+that clock registers, and the clock root with the ungated registers. The
+gates are taken in a serpentine over horizontal strips of 20 um by the
+centroid of their flops, within a gate its tree leaves nearest first, and
+within a leaf its flops nearest first. This one path is cut into 16 pieces.
+Each chain then takes four or five spare flops, nearest first, and the
+pieces are cut again so that every chain, spares included, has 879 or 880
+flops. A spare flop goes in where it adds the least wire, a link across
+gates counted as 30 um and one across leaves as 10 um. Chain k is joined to
+``scan_in[k]`` and ``scan_out[k]`` on the west edge. The stitch at global
+placement takes this order with one leaf a gate, and a reorder after the
+clock tree repeats it on the built tree.
+
+The hold of ``scan_en`` at FF is repaired at the root of its tree first.
+Delay cells go in after the port's buffer until the worst SE pin meets the
+hold margin, before the general hold repair. The delay is safe, because
+sign-off holds ``scan_en`` at 0 in ``func`` and shift runs at 5 ns. On the
+layouts of 1.4 the worst SE pin met the margin with no delay cell, once the
+HB cells were kept for hold repair alone.
+
+The HB cells are freed around hold repair only. In 1.3 setup repair and its
+sizing took HB1 as the smallest buffer wherever slack allowed, so that 1,361
+of the 4,185 HB cells were no hold buffers (run 30).
+
+The spare cells stand in groups of twelve (integration notes, ECO guide),
+named ``spare_gNNN_KIND_K``. Each group's tie drives every input of its gates
+and the D pin of its flop. The gates and the tie are dont_touch. The flop is
+not, because a dont_touch flop on a clock net stops the tree builder. The
+stitch, the reorder and the project's scan, floorplan and skew scripts find
+the spares by these names.
+
 Releases in the layout
 ----------------------
 
@@ -262,6 +319,9 @@ Release 1.2 is a new run of the flow on the release 1.2 RTL, in the outline,
 pin order and power grid of release 1.0, with the clock tree rebuilt below the
 new gates. Release 1.1 was a functional ECO on the routed database of release
 1.0, and both earlier releases are rebuilt from their release commits.
+Release 1.4 is a new run of the flow on the release 1.4 RTL, whose function
+is that of 1.3, in the outline, pins, macro placement and power grid of 1.3,
+with the spare cells, the revision ID's ties and the chains ordered by gate.
 
 Memories
 --------

@@ -18,7 +18,7 @@ specification. This document fixes the arithmetic and
 the timing rules that verification needs, and the plan for the floorplan,
 clock and power.
 
-This is release 1.3. Its function is that of release 1.1, which added the DONE
+This is release 1.4. Its function is that of release 1.1, which added the DONE
 packet to tell the modem that a handover has ended, with a STATUS bit and ID
 version 2 to go with it. Release 1.2 is a new implementation at the same clock,
 outline and pins that gates the macros' clocks and the registers that hold in
@@ -26,8 +26,11 @@ most cycles, to draw at most 100 mW in the sign-off workload. Release 1.3 adds
 the 1.6 GHz grade with the function, outline, pin order and power grid of 1.2:
 its packet ports take every input into a bare port register and make the
 output word a cycle ahead, and the registers beside the handshake outputs
-take ``rst_n`` directly (Packets to the modem, Reset and fill). Release 1.0 has
-no DONE packet. The datapath is the same in all four releases.
+take ``rst_n`` directly (Packets to the modem, Reset and fill). Release 1.4 is
+a new layout of 1.3's function that holds spare cells, an ID version set in
+metal and scan chains ordered by clock gate, so that later fixes can be made
+in metal alone (Scan, Spare cells). Release 1.0 has no DONE packet. The
+datapath is the same in all five releases.
 
 Samples and slots
 -----------------
@@ -320,7 +323,10 @@ however long the modem holds ``pkt_out_ready`` low (design review, R11).
 STATUS bit 3 is high over the same interval, from the cycle after the pulse. A
 report likewise keeps its place in the report FIFO until its last word has
 been loaded into the output register, as in 1.2. The ID register gives
-version 2.
+version 2. From release 1.4 its version field (bits 15:8) is set by eight
+pairs of tie cells, a tie high and a tie low for each bit, with the bit's net
+joined to one of the two, so that a change in metal alone can set any
+version (integration notes, ECO guide).
 
 Release 1.0 sends read responses and reports only. Its ID gives version 1,
 its STATUS bit 3 reads 0, and its arbiter has no DONE between the two.
@@ -545,6 +551,29 @@ west edge. The macros are not on the chains. Release 1.2 has 13,810 scan flops,
 ten more than release 1.1 (the dump window and its counter), on chains of 863
 and 864 flops. Release 1.3 has 13,991, with the packet ports' registers, skid
 buffer and output queue, on chains of 874 and 875 flops (scan chain table).
+
+Release 1.4 adds the spare flops to the chains, about five a chain, and
+orders the chains by clock gate, so that the flops of one gate, and within it
+those of one tree leaf, follow each other (microarchitecture, Scan order and
+spare cells). The chains stay balanced to within one flop. The hold buffers
+on scan paths (the scan links and the tree of ``scan_en``) must number fewer
+than a quarter of release 1.3's 2,618, and every chain must pass the scan
+shift test.
+
+Spare cells
+-----------
+
+From release 1.4 the layout holds spare cells for fixes in metal alone. They
+stand in groups of two NAND2, two NOR2, two inverters, an AOI22, an OAI22, an
+XOR2, a buffer, a scan flop and a tie-low cell, all of drive 1 or more. Half
+of the groups are SLVT and half LVT. Every register must lie within 20 um of
+a group, measured in a straight line from its centre to the group's centroid.
+The spare gates are in no timed path. The spare flops hang on the ungated
+clock with D tied low, and are timed only on their scan links. The routed
+cell area other than the spares must stay within release 1.3's 12,286 um2,
+with the spares' own area reported beside it, and the levels, limits and
+power goals are those of release 1.3. The integration notes (ECO guide) give
+the masters, names and places.
 
 Power
 -----

@@ -441,3 +441,64 @@ and drew others, proved one of the control draw equivalent, and counted 29 of
 Line coverage stays at 100%, and branch coverage is 386 of 387 (99.7%): the
 one branch not reached is the implicit else of the shadow registers' block,
 as in release 1.2.
+
+Release 1.4
+-----------
+
+Release 1.4 keeps the function of release 1.3, so its testbench and cases are
+those of 1.1, unchanged and locked, and the bench runs at each grade's period.
+What is new lies in the layout: the spare cells, the revision ID's tie cells
+and the chains ordered by clock gate (microarchitecture, Scan order and spare
+cells). The ID's version now comes from the kit's tie cells. Their simulation
+model (``rtl/models/tie_cells.sv``) stands beside the RTL and is listed with
+the bench files, so the locked bench itself does not change. The release is
+checked in these ways, and the closure record gives the results:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 48
+
+   * - Check
+     - Target
+     - Passes when
+   * - the ten runs on the RTL and on the synthesized and routed netlists,
+       at both levels
+     - sign-off
+     - every run passes; the packets and reset runs read ID version 2
+   * - equivalence of the routed netlist with the RTL
+     - sign-off, ``make equiv``
+     - the proof holds; the checker takes the ties' constant functions from
+       the Liberty, so it proves that the ID reads version 2
+   * - scan shift through all 16 chains with the spare flops in them
+     - ``make scan-shift``, ``make scan-shift-fault``
+     - a pattern shifts through every chain, and the chain table
+       (``make scan-table``) counts every scan flop, spares included
+   * - shift hold at FF on the base layout (R21)
+     - sign-off, ``shift`` mode
+     - hold slack is not negative
+   * - spare reach
+     - ``make spare-reach``, ``make spare-reach-fault``
+     - every register of the final DEF lies within 20 um of a group; the
+       fault takes out the group whose loss leaves a register farthest, and
+       the check must then fail
+   * - hold buffers before and after
+     - ``make hold-buffer-table``
+     - every hold buffer of the final netlists of 1.3 and 1.4 is accounted
+       for, by the pin that it finally feeds and by the flow step that put
+       it in, and those on scan paths meet the target of the specification
+       (Scan)
+   * - scan links by kind
+     - ``make scan-links``
+     - the links are counted by the clock branches of their two flops, with
+       the hold buffers on each kind
+   * - SLVT share
+     - ``make slvt-share``, ``make slvt-share-fault``
+     - at most 35% of cells, with the spares counted
+
+The own checks of release 1.3 run on this layout with their faults as before:
+floorplan, ``make check-levels``, the four-state reset check, clock skew,
+enable and broadcast, the done pulse trace, the READ hold test, and the
+handover-gap and dump-window faults. The floorplan check also counts the
+spare cells, which must come in whole groups of twelve, with their area and
+share of the utilization, and the skew check gives the arrival range of the
+spare flops among its sinks.
