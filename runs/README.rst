@@ -49,4 +49,5 @@ Run  Commit   Stage      WNS (ps)   TNS (ps)  Hold   Overflow  DRC  Area (um2)  
 29   e3341e0  sign-off   +10.0      0         +12.3  0         0    12,017      run29_release_1_3.rst (1.2)
 29   e3341e0  sign-off   +10.7      0         +6.8   0         0    11,740      run29_release_1_3.rst (1.1)
 29   e3341e0  sign-off   +10.7      0         +6.8   0         0    11,725      run29_release_1_3.rst (1.0)
+30   68daec3  HB table   n/a        n/a       n/a    n/a       n/a  12,286      run30_hold_buffers_1_3.rst (1.3)
 ===  =======  =========  =========  ========  =====  ========  ===  ==========  ===================================
