@@ -58,18 +58,19 @@ views-check-fault:
 	cat $(VIEW_FAULT)/check.txt
 	grep -q "^pins .*FAIL" $(VIEW_FAULT)/check.txt
 
-# PINS AND OUTLINE OF RELEASE 1.2
-# The chip takes release 1.3 as a drop-in for 1.2, and 1.2 for 1.1, so the
-# committed LEF must keep 1.2's outline and every pin shape. The reference
-# comes from the release commit in the repository's history.
-LEF_REFERENCE   = $(VIEWS)/release_1_2.lef
+# PINS AND OUTLINE OF RELEASE 1.3
+# The chip takes release 1.4 as a drop-in for 1.3, as each release before it
+# for the one before, so the committed LEF must keep 1.3's outline and every
+# pin shape. The reference comes from the release commit in the repository's
+# history.
+LEF_REFERENCE   = $(VIEWS)/release_1_3.lef
 COMPARE_LEF     = $(PYTHON) scripts/compare_lef.py $(LEF_REFERENCE)
 
 .PHONY: lef-compare lef-compare-fault
 
 $(LEF_REFERENCE):
 	mkdir -p $(VIEWS)
-	git show $(RELEASE_COMMIT.1.2):views/mendon.lef > $@.tmp
+	git show $(RELEASE_COMMIT.1.3):views/mendon.lef > $@.tmp
 	mv $@.tmp $@
 
 lef-compare: $(LEF_REFERENCE)

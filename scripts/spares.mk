@@ -50,3 +50,15 @@ spare-reach-fault:
 	! $(SPARE_REACH) $(REACH_FAULT)/removed.def > $(REACH_FAULT)/check.txt 2>&1
 	grep "^reach" $(REACH_FAULT)/check.txt
 	grep -q "^reach FAIL: [0-9]* registers over the limit of $(REACH_LIMIT)\(\.0\)\? um, worst " $(REACH_FAULT)/check.txt
+
+# PICTURE
+# The registers, the spare groups by flavour and the revision ID's ties over
+# the macros, for the run records.
+CONVERT ?= convert
+
+.PHONY: spare-picture
+
+spare-picture:
+	@$(call inputs_exist,$(REACH_DEF) $(LEF_FILES))
+	$(CHECK_PYTHON) scripts/spare_picture.py $(REACH_DEF) --lef $(LEF_FILES) --out $(FLOW_OUT)/final/spares.svg
+	$(CONVERT) $(FLOW_OUT)/final/spares.svg -resize 900x -colors 8 PNG8:$(FLOW_OUT)/final/spares.png
