@@ -31,8 +31,13 @@ repair_design
 repair_timing -setup -setup_margin $setup_margin
 
 # DETAILED PLACEMENT
+# Legalizing took 5.5 ps of the first repair's slack on the first layout of
+# release 1.4 (-2.2 to -7.7 ps), so the legal placement is repaired once more.
 detailed_placement
 optimize_mirroring
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin
+detailed_placement
 check_placement -verbose
 
 # REPORTS
