@@ -61,4 +61,4 @@ CONVERT ?= convert
 spare-picture:
 	@$(call inputs_exist,$(REACH_DEF) $(LEF_FILES))
 	$(CHECK_PYTHON) scripts/spare_picture.py $(REACH_DEF) --lef $(LEF_FILES) --out $(FLOW_OUT)/final/spares.svg
-	$(CONVERT) $(FLOW_OUT)/final/spares.svg -resize 900x -colors 8 PNG8:$(FLOW_OUT)/final/spares.png
+	$(CONVERT) $(FLOW_OUT)/final/spares.svg -resize 900x -colors 16 PNG8:$(FLOW_OUT)/final/spares.png
