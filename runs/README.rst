@@ -50,4 +50,9 @@ Run  Commit   Stage      WNS (ps)   TNS (ps)  Hold   Overflow  DRC  Area (um2)  
 29   e3341e0  sign-off   +10.7      0         +6.8   0         0    11,740      run29_release_1_3.rst (1.1)
 29   e3341e0  sign-off   +10.7      0         +6.8   0         0    11,725      run29_release_1_3.rst (1.0)
 30   68daec3  HB table   n/a        n/a       n/a    n/a       n/a  12,286      run30_hold_buffers_1_3.rst (1.3)
+31   698f65f  sign-off   +10.8      0         +7.5   0         0    12,243      run31_first_layout_1_4.rst (1.4 trial, 625 ps)
+31   698f65f  sign-off   +79.8      0         +7.5   0         0    12,243      run31_first_layout_1_4.rst (1.4 trial, 694 ps)
+32   492bbd2  sign-off   +9.4       0         +7.6   0         0    12,231      run32_closure_1_4.rst (1.4, 625 ps)
+32   492bbd2  sign-off   +78.4      0         +7.6   0         0    12,231      run32_closure_1_4.rst (1.4, 694 ps)
+33   e0d9fa2  CI         +5.6       0         +7.5   0         0    n/a         run33_ci_1_4.rst (1.4, 625 ps)
 ===  =======  =========  =========  ========  =====  ========  ===  ==========  ===================================

@@ -2,33 +2,33 @@ name,figure,value
 mendon,bench_latency_cycles,25
 mendon,bench_samples_per_enable,1
 mendon,bench_samples_per_estimate,4096
-mendon,cell_area_um2,12285.5
+mendon,cell_area_um2,12230.9
 mendon,core_area_um2,36390.1
 mendon,die_area_um2,38139
 mendon,excepted_endpoints,0
 mendon,exceptions,1
-mendon,hold_slack_ns,0.007914
+mendon,hold_slack_ns,0.007611
 mendon,period_ns,0.694
-mendon,power_mw,95.1291
-mendon,setup_slack_ns,0.080198
-mendon,synth_cells,70050
-mendon,timed_endpoints,72993
-mendon,wire_length_um,382863
+mendon,power_mw,95.5214
+mendon,setup_slack_ns,0.078396
+mendon,synth_cells,70802
+mendon,timed_endpoints,73224
+mendon,wire_length_um,366324
 mendon_1600,bench_latency_cycles,25
 mendon_1600,bench_samples_per_enable,1
 mendon_1600,bench_samples_per_estimate,4096
-mendon_1600,cell_area_um2,12285.5
+mendon_1600,cell_area_um2,12230.9
 mendon_1600,core_area_um2,36390.1
 mendon_1600,die_area_um2,38139
 mendon_1600,excepted_endpoints,0
 mendon_1600,exceptions,1
-mendon_1600,hold_slack_ns,0.007914
+mendon_1600,hold_slack_ns,0.007611
 mendon_1600,period_ns,0.625
-mendon_1600,power_mw,99.8189
-mendon_1600,setup_slack_ns,0.011197
-mendon_1600,synth_cells,70050
-mendon_1600,timed_endpoints,72993
-mendon_1600,wire_length_um,382863
+mendon_1600,power_mw,100.274
+mendon_1600,setup_slack_ns,0.009396
+mendon_1600,synth_cells,70802
+mendon_1600,timed_endpoints,73224
+mendon_1600,wire_length_um,366324
 mendon_done_packet,bench_latency_cycles,25
 mendon_done_packet,bench_samples_per_enable,1
 mendon_done_packet,bench_samples_per_estimate,4096
