@@ -311,7 +311,9 @@ Findings
      - scan shift through all 16 chains with the spare flops in them (``make
        scan-shift``); the scan chain table (``make scan-table``); the tree
        stage's log
-     - fixed in the plan; see the closure record
+     - fixed; scan shift passed through all 16 chains with 77 spare flops,
+       four or five a chain, and the tree stage built the tree with the
+       spare flops free (MENDON-HHC runs, run 32)
    * - R20
      - medium
      - With the scan-path buffers cut to a quarter (1,964 cells, 114.5 um2
@@ -325,7 +327,9 @@ Findings
        80 groups.
      - sign-off's ``cell_area_um2`` and the spares' area in the closure
        record; ``make spare-reach`` and ``make spare-reach-fault``
-     - fixed in the plan; see the closure record
+     - fixed; 77 groups, worst reach 16.7 um, and the reach check failed
+       without group 63; cell area 12,123.1 um2 without the spares and
+       107.8 um2 of spares (run 32)
    * - R21
      - high
      - A spare flop stitched in by metal at ECO time gets two new scan links.
@@ -339,7 +343,8 @@ Findings
        register under a gate is built with the hold multiplexer.
      - hold at FF in the ``shift`` mode of sign-off on the base layout; the
        spare flop procedure (integration notes, ECO guide)
-     - fixed in the plan; see the closure record
+     - fixed; hold at FF in shift +7.6 ps in sign-off on the base layout,
+       the worst path being a spare flop's scan link (run 32)
    * - R22
      - medium
      - The plan's first group of 1.14 um2 fits only xp33 and xp5 gates. A
@@ -350,7 +355,8 @@ Findings
        32.5% of cells), about 1.4 um2 a group.
      - the spare mix and its area (integration notes, ECO guide); the SLVT
        share of the final netlist (``make slvt-share``)
-     - fixed in the plan; see the closure record
+     - fixed; drive 1 and more, 39 LVT and 38 SLVT groups, 1.40 um2 a
+       group; SLVT 29.9% of the final netlist's cells (run 32)
 
 Release 1.4 notes
 -----------------

@@ -143,14 +143,14 @@ Clock
 in scan shift. Both grades are the one layout and the one set of views. The
 tree is built inside the block. Its insertion delay, the mean clock arrival
 at the registers counted from the ``clk`` pin, comes from the sign-off runs
-(MENDON-HHC runs, runs 6, 21 and 27).
+(MENDON-HHC runs, runs 6, 21, 27 and 32).
 
-====== ===================== ===================== ===================
-Corner  Release 1.3 (run 27)  Release 1.2 (run 21)  Releases 1.0, 1.1
-====== ===================== ===================== ===================
-SS      260.0 ps              269.8 ps              242.2 ps
-FF      152.4 ps              157.6 ps              144.4 ps
-====== ===================== ===================== ===================
+====== ===================== ===================== ===================== ===================
+Corner  Release 1.4 (run 32)  Release 1.3 (run 27)  Release 1.2 (run 21)  Releases 1.0, 1.1
+====== ===================== ===================== ===================== ===================
+SS      264.2 ps              260.0 ps              269.8 ps              242.2 ps
+FF      156.0 ps              152.4 ps              157.6 ps              144.4 ps
+====== ===================== ===================== ===================== ===================
 
 The Liberty views include the insertion delay, because they are written with
 propagated clocks from the routed SPEF.
@@ -454,11 +454,13 @@ ECOs (ECO guide). For integration it changes the following:
   record. The power goals stay 100 mW at 1.44 GHz and 106 mW at 1.6 GHz.
 * The layout holds 77 spare groups of twelve cells, 107.8 um2, and
   the sixteen tie cells of the revision ID. The ID still reads version 2.
-* The chains are ordered by clock gate and contain the spare flops, about
-  five a chain (Scan, with the chain table).
-* The tree of ``scan_en`` begins with delay cells after the port's buffer,
-  which repair its hold at FF before the general hold repair. This is safe,
-  because ``scan_en`` is held at 0 in ``func`` and shift runs at 5 ns.
+* The chains are ordered by clock gate and hold 14,068 flops, 77 of them
+  spare, in chains of 879 and 880 with four or five spare flops each (Scan,
+  with the chain table).
+* The hold of ``scan_en`` at FF is repaired at its tree's root first, by
+  delay cells after the port's buffer. On the layout of 1.4 it met the
+  margin without one (MENDON-HHC runs, run 32), so the tree starts at the
+  port's buffer as before.
 
 Caveats
 -------

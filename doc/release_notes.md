@@ -1,10 +1,123 @@
 # MENDON-HHC release notes
 
-The sections below are those of the project's README for releases 1.2, 1.1
-and 1.0, moved here unchanged when release 1.3 began, with their figures and
-the runs that made them. Run records are in `runs/`, and each release
-rebuilds and signs off from its release commit (`make release-1.2`,
-`make release-1.1`, `make release-1.0`). The README gives release 1.3.
+The sections below are those of the project's README for releases 1.3, 1.2,
+1.1 and 1.0, moved here unchanged when the next release began, with their
+figures and the runs that made them. Run records are in `runs/`, and each
+release rebuilds and signs off from its release commit (`make release-1.3`,
+`make release-1.2`, `make release-1.1`, `make release-1.0`, or all four with
+`make releases`). The README gives release 1.4.
+
+## Release 1.3
+
+Release commit e3341e0. Its figures come from run 27 on commit 33ef096,
+repeated by the release sign-off, run 29, on e3341e0.
+
+Release 1.3 is the 1.6 GHz grade of release 1.2's block, with 1.2's function,
+outline, pin order and power grid (specification, Speed grades). The two
+levels share one layout, one netlist and one set of views; their SDCs differ
+in the period alone, and the port budgets and uncertainties stay in
+picoseconds. Placed trials of 1.2's RTL at 625 ps (run 26) came within
+1.1 ps of closing, so no stage of the sample path moved and the latency stays
+25 cycles (design review, R17). The packet and reset ports were rebuilt
+(design review, R15): every packet input ends at a bare port register with a
+two-word skid buffer behind a registered `pkt_in_ready`, an output queue of
+two words leaves `pkt_out_ready` only the output register's hold-or-advance
+choice, and the registers beside `pkt_in_ready`, `pkt_out_valid` and
+`out_valid` take `rst_n` directly. Synthesis aims at 694 ps with four tries,
+and the layout closes at 625 ps with a hold margin of 4 ps. The ID register
+keeps version 2. The LEF has the outline and every pin shape of 1.2's
+(`make lef-compare`).
+
+| Target | Limit or goal | `mendon_1600` (625 ps) | `mendon` (694 ps) | Run |
+|---|---|---|---|---|
+| Setup at SS with 5% OCV, func | >= 0 | +11.2 ps | +80.2 ps | 27 |
+| Scan shift at SS, 5 ns | >= 0 | +3,539 ps | +3,539 ps | 27 |
+| Hold at FF, both modes | >= 0 | +7.9 ps | +7.9 ps | 27 |
+| Port budgets in ps, uncertainty 21 and 8 ps | as the specification | sdc and slack pass; worst port path +11.8 ps (`pkt_in_data` to its port register) | +80.8 ps | 27 |
+| Clock skew over every sink with the macros | 60 ps | 26.4 ps (SS), 19.3 ps (FF), own script; sign-off 26.4 ps | same layout | 27 |
+| Port registers against the mean arrival | 30 ps | 10.6 ps, own script; sign-off 10.8 ps | same layout | 27 |
+| Enable and broadcast, not pipelined | met | +17.0 ps (group, from `rst_n`), +65.1 ps from the clones, +147.0 ps broadcast (flow) | +86.0, +134.1, +216.0 ps (flow) | 27 |
+| SLVT share | at most 35% of cells | 31.8% (1.2: 15.1%), own script | same netlist | 27 |
+| Static IR drop per rail | 3% | 0.53% | 0.48% | 27 |
+| Latency, samples per enable, per estimate | 28, 1.0, 4,096 | 25, 1.0, 4,096 | 25, 1.0, 4,096 | 27 |
+| Utilization, floorplan check on the placed design | 63% +- 1 | 63.5% | same layout | 27 |
+| Die area, outline and pin order, LEF against 1.2 | 38,100 to 38,180 um2, 1.2's pins | 38,139 um2; floorplan, view and LEF checks pass | same layout | 27 |
+| Power at SS, whole workload run | 106 mW; 100 mW | 99.8 mW | 95.1 mW | 27 |
+| Bench on RTL and both netlists (locked bench of 1.1) | 10 runs | 10 of 10 | 10 of 10 | 27 |
+| Mutants caught | 85%, 70% (control) | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | 27 |
+| Line and branch coverage | 90% | 100%, 99.7% (386 of 387) | same | 27 |
+| Equivalence of the routed netlist | proved | pass (sign-off and own check) | pass | 27 |
+| Size | at most 140,000 cells | 70,050 synthesized | same | 27 |
+
+Power by class at SS over the whole workload run, from sign-off at each
+level's period, against 1.2's sign-off and the estimate made on the
+synthesized netlists (run 27):
+
+| Class | 1.2 at 1.44 GHz | 1.3 estimate, 1.44 | 1.3 at 1.44 GHz | 1.3 estimate, 1.6 | 1.3 at 1.6 GHz |
+|---|---|---|---|---|---|
+| Macros, fixed 3 mW each | 48.0 | 48.0 | 48.0 | 48.0 | 48.0 |
+| Macros, from Liberty | 5.7 | 5.7 | 5.7 | 6.3 | 6.1 |
+| Flip-flops | 16.7 | 17.4 | 16.8 | 19.3 | 18.7 |
+| Clock tree and gates | 7.7 | 8.1 | 7.9 | 9.0 | 8.8 |
+| Combinational | 13.8 | 13.9 | 16.7 | 15.4 | 18.3 |
+| Total | 91.9 | 93.0 | 95.1 | 98.0 | 99.8 |
+
+Release 1.3 adds 3.3 mW at 1.44 GHz to 1.2's 91.9, within the 8.1 mW that the
+goal of 100 mW leaves; leakage, counted in full, rose from 3.1 to 4.0 mW with
+SLVT at 31.8% of cells, and the combinational class took 2.9 mW of repair at
+625 ps that the netlists do not show.
+
+The closure record (run 27) gives the worst paths by interface and unit, the
+port paths of both levels, the enable and broadcast slack, the macro read
+path, the tree, and the power estimate made before the layout. The trial
+record (run 26) gives the failing endpoints of 1.2's RTL at 625 ps.
+
+### What was closed and what was open at release 1.3
+
+Closed: the speed grade in the specification (Speed grades, the port budgets
+at 625 ps, the packet port timing, the latency table with no stage moved,
+the enable), the design review's R15 to R18 with their runs and tests, the
+placed trials of 1.2's RTL at 625 ps (run 26), the packet and reset port
+changes, the flow at 625 ps with synthesis at 694 ps and a hold margin of
+4 ps derived from the measured difference to sign-off, the views and their
+LEF check against 1.2, the whole sign-off of both levels with the record
+written (run 27), the power estimate on the synthesized netlists (`make
+power-estimate`, run on this layout's netlist after the layout was built),
+and the own checks on the layout: floorplan, grade files,
+four-state reset, scan shift of 16 chains, equivalence, SLVT share, clock
+skew, enable and broadcast, port paths, the done pulse trace and the READ
+hold test with their faults; `.ci/run` from a fresh clone of the release
+commit with an empty HOME (run 28, 317 s); the release sign-off of both
+levels with nothing open, from a clean checkout of e3341e0, with views byte
+for byte equal to the committed ones (run 29, manifest in
+`runs/run29_manifest.txt`); and `make signoff` from that clean checkout, which
+signed off both levels of 1.3 and then rebuilt and signed off 1.2, 1.1 and
+1.0 from their release commits, each with the figures of its record and its
+views equal to its release manifest but for the dated GDS, in 6,572 s
+(run 29).
+
+Open:
+
+* The mutant `u_control.push` stuck at 1 in the parser's READ exit survives
+  the locked bench in sign-off; the project's own test `make read-hold`
+  catches it (verification plan, Release 1.3).
+* Bit 3 of the dump window's counter stuck at 1 still survives, at a cost
+  in power only, and the bench still passes a dump window two to five cycles
+  short, which only the correlator's assertion catches (`make
+  dump-window-fault`), as in 1.2.
+* One branch of 387 is not reached (the implicit else of the shadow
+  registers' block), so branch coverage is 99.7%.
+* 1,359 of the final netlist's 4,185 hold-buffer cells were not traced to a
+  step of the flow (run 27).
+* The estimate before the layout left out the repair at 625 ps; sign-off
+  came out 2.1 mW over it at 1.44 GHz (run 27).
+* The view check's port timing tolerance is 5% of the period, 31.2 ps at
+  625 ps, and `scan_en` differs from sign-off by 25.3 ps there, so a later
+  layout can fail this item with correct views (run 29, view check).
+* The macros have typical-only timing views and no power figure beyond the
+  specification's 3 mW, DRC ran on 81 of 405 windows in each run, and the
+  merged GDS carries its write dates, as in the earlier releases (release
+  notes).
 
 ## Release 1.2
 
