@@ -178,6 +178,19 @@ class Netlist:
         self._expect(";")
         self.instances[name] = (cell, pins)
 
+    def root_of(self):
+        """A function that follows the assigns from a net bit to the one that stands for it."""
+        alias = {}
+
+        def root(net):
+            while alias.get(net, net) != net:
+                net = alias[net]
+            return net
+
+        for left, right in self.assigns:
+            alias[root(left)] = root(right)
+        return root
+
     def expand(self, name):
         if name in self.ranges:
             msb, lsb = self.ranges[name]
@@ -209,3 +222,21 @@ def read_lef_directions(paths):
                 elif words[1] == macro:
                     macro = None
     return directions
+
+
+def table_lines(title, header, rows, rst):
+    """A titled table of the rows, in text or in reStructuredText; integers are right-aligned with commas."""
+    text = [header] + [tuple("{:,}".format(value) if isinstance(value, int) else value for value in row)
+                       for row in rows]
+    widths = [max(len(row[column]) for row in text) for column in range(len(header))]
+    numeric = [isinstance(value, int) for value in rows[0]]
+
+    def line(row):
+        return "  ".join(value.rjust(width) if right and row is not text[0] else value.ljust(width)
+                         for value, width, right in zip(row, widths, numeric)).rstrip()
+
+    rule = "  ".join(("=" if rst else "-") * width for width in widths)
+    if rst:
+        body = [rule, line(text[0]), rule] + [line(row) for row in text[1:]] + [rule]
+        return [".. table:: %s" % title, ""] + ["   " + row for row in body] + [""]
+    return [title, "", line(text[0]), rule] + [line(row) for row in text[1:]] + [""]

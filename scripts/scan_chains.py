@@ -32,17 +32,7 @@ except (OSError, NetlistError) as error:
 directions = read_lef_directions(arguments.lef)
 
 # NET ALIASES
-alias = {}
-
-
-def root(net):
-    while alias.get(net, net) != net:
-        net = alias[net]
-    return net
-
-
-for left, right in design.assigns:
-    alias[root(left)] = root(right)
+root = design.root_of()
 
 # LOADS
 # Each net maps to the input pins it feeds, and each instance to its output net.
