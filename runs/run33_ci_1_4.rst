@@ -41,3 +41,13 @@ flow gate read the same layout as run 32's:
 The run before it, on commit 698f65f (run 31's layout), stopped at this gate
 with placement at -7.7 ps, which led to the second repair of the legal
 placement. CI aims at 30 minutes, and this run took eight on eight cores.
+
+On the release commit
+---------------------
+
+``.ci/run`` ran again in a fresh clone of the release commit 3b42d39, the
+same way but pinned to cores 8 to 14, while the release rebuilds of run 34
+used cores 0 to 7 (lanes flow 8-9, bench 10-12, early 13-14). All 48 steps
+exited 0, and ``make ci`` took 568 s; the flow gate read +11.8 ps at
+placement and +5.6 ps setup, +7.5 ps hold and no router violation after the
+final stage, as above.
