@@ -55,4 +55,12 @@ Run  Commit   Stage      WNS (ps)   TNS (ps)  Hold   Overflow  DRC  Area (um2)  
 32   492bbd2  sign-off   +9.4       0         +7.6   0         0    12,231      run32_closure_1_4.rst (1.4, 625 ps)
 32   492bbd2  sign-off   +78.4      0         +7.6   0         0    12,231      run32_closure_1_4.rst (1.4, 694 ps)
 33   e0d9fa2  CI         +5.6       0         +7.5   0         0    n/a         run33_ci_1_4.rst (1.4, 625 ps)
+33   3b42d39  CI         +5.6       0         +7.5   0         0    n/a         run33_ci_1_4.rst (1.4, 625 ps)
+34   3b42d39  release    +9.4       0         +7.6   0         0    12,231      run34_release_1_4.rst (1.4, 625 ps)
+34   3b42d39  release    +78.4      0         +7.6   0         0    12,231      run34_release_1_4.rst (1.4, 694 ps)
+34   90eabbb  sign-off   +11.2      0         +7.9   0         0    12,286      run34_release_1_4.rst (1.3, 625 ps)
+34   90eabbb  sign-off   +80.2      0         +7.9   0         0    12,286      run34_release_1_4.rst (1.3, 694 ps)
+34   90eabbb  sign-off   +10.0      0         +12.3  0         0    12,017      run34_release_1_4.rst (1.2)
+34   90eabbb  sign-off   +10.7      0         +6.8   0         0    11,740      run34_release_1_4.rst (1.1)
+34   90eabbb  sign-off   +10.7      0         +6.8   0         0    11,725      run34_release_1_4.rst (1.0)
 ===  =======  =========  =========  ========  =====  ========  ===  ==========  ===================================

@@ -20,24 +20,27 @@ north-east, the correlator's lag cells between and around them, the
 beamformer and control along the south edge. The spare groups are shown in
 the [closure record](runs/run32_closure_1_4.rst).*
 
-**Status: release 1.4 passes the whole sign-off at both speed grades on one
-layout** (run 32: SIGNOFF PASS for `mendon_1600` at 625 ps with 100.3 mW
-against at most 106, and for `mendon` at 694 ps with 95.5 mW against at most
-100), with the spares, the revision ID and every target of 1.0 at both. Its
-release sign-off with nothing open, from a clean checkout of the release
-commit, has not run yet, so release 1.3 (e3341e0) stays the signed-off
-release of the main line's history. The figures of release 1.4 below come
-from run 32 on the layout of commit 492bbd2.
+**Status: the main line is release 1.4, signed off at both speed grades on
+one layout, with the spares, the revision ID and every target of 1.0.** The
+whole sign-off gives SIGNOFF PASS for `mendon_1600` at 625 ps (100.3 mW
+against at most 106) and for `mendon` at 694 ps (95.5 mW against at most
+100) with the record written (run 32, layout of commit 492bbd2), and the
+release sign-off of both levels with nothing open gives SIGNOFF PASS on the
+release commit 3b42d39 from a clean checkout, with every figure equal
+(run 34). The figures of release 1.4 below come from run 32 and are
+repeated by run 34. Releases 1.0 to 1.3 stay signed off as released, and
+`make releases` rebuilt and signed off each from its release commit with its
+recorded figures (run 34).
 
 ## Releases
 
 | Version | Release commit | Rebuild and sign-off | Status | Runs |
 |---|---|---|---|---|
-| 1.4, ECO-ready base (main line) | not yet | `make signoff` | whole sign-off passes at both grades; release sign-off not run | 30, 31, 32, 33 |
-| 1.3, 1.6 GHz grade | e3341e0 | `make release-1.3` | signed off at both grades | 26, 27, 28, 29 |
-| 1.2, power recovery | b78e540 | `make release-1.2` | signed off | 21, 22, 24, 25, 29 |
-| 1.1, DONE packet (ECO on 1.0) | 306079e | `make release-1.1` | signed off | 15, 16, 18, 19, 24, 29 |
-| 1.0 | eed71c6 | `make release-1.0` | signed off | 11, 12, 13, 19, 23, 24, 29 |
+| 1.4, ECO-ready base (main line) | 3b42d39 | `make signoff` | signed off at both grades | 30, 31, 32, 33, 34 |
+| 1.3, 1.6 GHz grade | e3341e0 | `make release-1.3` | signed off at both grades | 26, 27, 28, 29, 34 |
+| 1.2, power recovery | b78e540 | `make release-1.2` | signed off | 21, 22, 24, 25, 29, 34 |
+| 1.1, DONE packet (ECO on 1.0) | 306079e | `make release-1.1` | signed off | 15, 16, 18, 19, 24, 29, 34 |
+| 1.0 | eed71c6 | `make release-1.0` | signed off | 11, 12, 13, 19, 23, 24, 29, 34 |
 
 `make release-1.3`, `make release-1.2`, `make release-1.1` and
 `make release-1.0` clone this repository into `build/releases/VERSION`, check
@@ -138,7 +141,14 @@ the layout (floorplan, grade files, four-state reset, scan shift of 16
 chains, equivalence, SLVT share, clock skew, enable and broadcast, port
 paths, the done pulse trace, the READ hold test, spare reach, hold-buffer
 table and scan links, with their faults), the views with the LEF equal to
-1.3's in outline and pins, and `.ci/run` from a fresh clone with an empty HOME (run 33).
+1.3's in outline and pins, `.ci/run` from fresh clones of e0d9fa2 and of the release commit with an
+empty HOME (run 33), the release sign-off of both levels with nothing open
+from a clean checkout of the release commit 3b42d39, with views byte for
+byte equal to the committed ones (run 34, manifest in
+`runs/run34_manifest.txt`), and `make releases` from a clean checkout, which
+rebuilt and signed off 1.3, 1.2, 1.1 and 1.0 from their release commits with
+the figures of their records and their views equal to their manifests but
+for the dated GDS (run 34).
 
 Open:
 
@@ -197,7 +207,9 @@ on 8 cores (run 33).
 `make signoff` builds release 1.4 from a clean checkout, runs the release
 sign-off of both levels, the own checks, the view and LEF checks and the
 manifest. `make releases` rebuilds and signs off releases 1.3, 1.2, 1.1 and
-1.0 from their release commits. Neither has run yet from a clean checkout of release 1.4.
+1.0 from their release commits. From a clean checkout of the release commit 3b42d39, `make signoff`
+took 2,497 s, and `make releases` took 7,738 s from a clean checkout of the
+main line (run 34).
 Other targets: `make synth`, `make place`, `make final`, `make views`,
 `make bench`, `make early`, `make checks`, `make check-levels`,
 `make pin-table`, `make scan-table`, `make power-estimate`,
