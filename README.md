@@ -133,22 +133,23 @@ verification plan), the accounting of every HB cell of 1.3 by final load and
 step, which explains the 1,359 unlogged cells (run 30), the revision ID
 behind its wrapper with the ties' model beside the RTL, the spare groups
 with their reach check and its fault, the chains stitched by gate and
-reordered by leaf with the spare flops in them, the root repair of the scan
-enable, HB cells for hold repair alone, the SDC read again on each stage's
-wires (run 31), the second repair of the legal placement, the whole
-sign-off of both levels with the record written (run 32), the own checks on
-the layout (floorplan, grade files, four-state reset, scan shift of 16
-chains, equivalence, SLVT share, clock skew, enable and broadcast, port
-paths, the done pulse trace, the READ hold test, spare reach, hold-buffer
-table and scan links, with their faults), the views with the LEF equal to
-1.3's in outline and pins, `.ci/run` from fresh clones of e0d9fa2 and of the release commit with an
-empty HOME (run 33), the release sign-off of both levels with nothing open
-from a clean checkout of the release commit 3b42d39, with views byte for
-byte equal to the committed ones (run 34, manifest in
-`runs/run34_manifest.txt`), and `make releases` from a clean checkout, which
-rebuilt and signed off 1.3, 1.2, 1.1 and 1.0 from their release commits with
-the figures of their records and their views equal to their manifests but
-for the dated GDS (run 34).
+reordered by leaf with the spare flops in them, the scan enable's root
+repair in the flow (it put in no cell on this layout, see below), HB cells
+for hold repair alone, the SDC read again on each stage's wires (run 31),
+the second repair of the legal placement, the whole sign-off of both levels
+with the record written (run 32), the own checks on the layout (floorplan,
+grade files, four-state reset, scan shift of 16 chains, equivalence, SLVT
+share, clock skew, enable and broadcast, port paths, the done pulse trace,
+the READ hold test, spare reach, hold-buffer table and scan links) with the
+fault targets of those that have one, the views with the LEF equal to 1.3's
+in outline and pins, `.ci/run` from fresh clones of e0d9fa2 and of the
+release commit with an empty HOME (run 33), the release sign-off of both
+levels with nothing open from a clean checkout of the release commit
+3b42d39, with views byte for byte equal to the committed ones (run 34,
+manifest in `runs/run34_manifest.txt`), and `make releases` from a clean
+checkout, which rebuilt and signed off 1.3, 1.2, 1.1 and 1.0 from their
+release commits with the figures of their records and their views equal to
+their manifests but for the dated GDS (run 34).
 
 Open:
 
@@ -164,6 +165,9 @@ Open:
 * The scan enable met its hold margin at FF without a delay cell (+38.7 ps
   at the tree stage), so the root delay of the plan is in the flow but put
   in no cell on this layout.
+* The hold-buffer table and the scan links are reports without a fault
+  target of their own. They stop on a missing or unreadable input, which
+  was seen only in trials outside the repository, not in a committed test.
 * The estimate of power on the synthesized netlists (`make power-estimate`)
   still compares 1.2 with 1.3 and was not run for 1.4; the power by class
   comes from sign-off alone.
