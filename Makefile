@@ -77,7 +77,6 @@ include scripts/checks.mk
 include scripts/bench.mk
 include scripts/docs.mk
 include scripts/releases.mk
-include scripts/power.mk
 include scripts/spares.mk
 
 # SIGN-OFF

@@ -587,9 +587,10 @@ comes from the testbench's sustained workload. Release 1.2 must draw at most
 100 mW there. The split of release 1.1 below is the sign-off report of its
 layout, class by class, with leakage inside each class. The estimate of
 release 1.2 takes each class of 1.1 and adds the change that the synthesized
-netlists of 1.1 and 1.2 show on the same workload (``make power-estimate``).
-The netlists have neither a clock tree nor wires, so the tree is scaled by
-the power of the gates' outputs, which falls from 2.60 to 2.04 mW.
+netlists of 1.1 and 1.2 show on the same workload (``make power-estimate``
+of release 1.2). The netlists have neither a clock tree nor wires, so the
+tree is scaled by the power of the gates' outputs, which falls from 2.60 to
+2.04 mW.
 
 ========================= ============= ========================== ===============
 Class                      1.1 (mW)      netlist change 1.1 to 1.2  1.2 estimate
@@ -613,8 +614,8 @@ Release 1.3 has two goals in the project's configurations: at most 100 mW at
 adds, leakage in full and dynamic power at 1.44 GHz, must stay within
 8.1 mW, tracked class by class against 1.2; the same netlist would then draw
 at most about 105.4 mW at 1.6 GHz. The estimate on the synthesized netlists
-(``make power-estimate``, 1.2 against 1.3 on the same workload at each
-grade's period) gives +0.8 mW at 1.44 GHz, 0.65 mW of it in the flip-flop
+(``make power-estimate`` of release 1.3, 1.2 against 1.3 on the same
+workload at each grade's period) gives +0.8 mW at 1.44 GHz, 0.65 mW of it in the flip-flop
 class (0.25 mW in the packet ports' registers), and puts 1.3 at 93.0 mW at 1.44 GHz and
 98.0 mW at 1.6 GHz. The layout must also repair 625 ps paths by sizing,
 buffering and SLVT cells, which the netlists do not show and which the

@@ -482,11 +482,13 @@ checked in these ways, and the closure record gives the results:
        fault takes out the group whose loss leaves a register farthest, and
        the check must then fail
    * - hold buffers before and after
-     - ``make hold-buffer-table``
+     - ``make hold-buffer-table``, ``make hold-buffer-table-fault``
      - every hold buffer of the final netlists of 1.3 and 1.4 is accounted
        for, by the pin that it finally feeds and by the flow step that put
-       it in, and those on scan paths meet the target of the specification
-       (Scan)
+       it in, and at most 654 lie on scan paths (specification, Scan); the
+       fault puts 655 HB cells before SI pins in a copy of the final
+       netlist, and the check must then fail on that count, and again
+       without the final stage's log
    * - scan links by kind
      - ``make scan-links``
      - the links are counted by the clock branches of their two flops, with

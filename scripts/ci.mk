@@ -18,7 +18,7 @@ CI_SHARES = flow=2 bench=3 early=3
 CI_LANE.flow  = synth floorplan pdn place-db cts-db route eco final-skew gds final-endpoints final gate \
                 equiv scan-shift scan-shift-fault
 CI_LANE.bench = bench cts clock-skew-fault slvt-share slvt-share-fault spare-reach spare-reach-fault scan-links \
-                hold-buffer-table
+                hold-buffer-table hold-buffer-table-fault
 CI_LANE.early = check check-levels-fault model sine-table sine-table-fault xcheck xcheck-fault handover-gap-fault \
                 handover-gap-trace handover-gap-trace-fault read-hold read-hold-fault dump-window-fault \
                 equiv-stages place \
@@ -54,7 +54,7 @@ ci-gate: ci-final
 ci-equiv-stages: ci-synth
 ci-equiv: ci-equiv-stages ci-eco
 ci-scan-shift ci-scan-shift-fault ci-slvt-share ci-slvt-share-fault: ci-eco
-ci-spare-reach ci-spare-reach-fault ci-scan-links ci-hold-buffer-table: ci-eco
+ci-spare-reach ci-spare-reach-fault ci-scan-links ci-hold-buffer-table ci-hold-buffer-table-fault: ci-eco
 ci-views: ci-final
 ci-pin-table-fault: ci-eco
 

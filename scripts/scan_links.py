@@ -54,7 +54,10 @@ try:
     design = Netlist(arguments.netlist)
 except (OSError, NetlistError) as error:
     fail(error)
-directions = read_lef_directions(arguments.lef)
+try:
+    directions = read_lef_directions(arguments.lef)
+except OSError as error:
+    fail(error)
 for chain in sorted(chains):
     for port in ("scan_in[%d]" % chain, "scan_out[%d]" % chain):
         if port not in design.directions:

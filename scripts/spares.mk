@@ -3,19 +3,44 @@
 # no stage as a prerequisite. A missing input stops them at once.
 inputs_exist = for file in $(1); do test -f $$file || { echo "missing input $$file" >&2; exit 1; }; done
 
-.PHONY: hold-buffer-table scan-links spare-reach spare-reach-fault
+.PHONY: hold-buffer-table hold-buffer-table-fault scan-links spare-reach spare-reach-fault
 
 # HOLD BUFFERS
-HOLD_TABLE  = $(FLOW_OUT)/final/hold_buffers
-HOLD_INPUTS = $(foreach stage,place cts route final,$(FLOW_OUT)/$(stage)/$(stage).v) \
-              $(FLOW_OUT)/place/place.log $(FLOW_OUT)/cts/cts.log $(FLOW_OUT)/route/route.log \
-              $(FLOW_OUT)/final/eco.log
+# The specification (Scan) allows fewer than a quarter of release 1.3's 2,618
+# HB cells on scan paths, so at most 654.
+HOLD_TABLE      = $(FLOW_OUT)/final/hold_buffers
+HOLD_NETLISTS   = $(foreach stage,place cts route,$(FLOW_OUT)/$(stage)/$(stage).v)
+HOLD_LOGS       = $(FLOW_OUT)/place/place.log $(FLOW_OUT)/cts/cts.log $(FLOW_OUT)/route/route.log \
+                  $(FLOW_OUT)/final/eco.log
+HOLD_INPUTS     = $(HOLD_NETLISTS) $(FLOW_OUT)/final/final.v $(HOLD_LOGS)
+SCAN_HOLD_LIMIT ?= 654
+HOLD_FAULT      = $(CHECKS)/hold_fault
+HOLD_BUFFERS    = $(CHECK_PIN) $(CHECK_PYTHON) scripts/hold_buffers.py --lef $(LEF_FILES) \
+                  --scan-limit $(SCAN_HOLD_LIMIT)
 
 hold-buffer-table:
 	@$(call inputs_exist,$(HOLD_INPUTS) $(LEF_FILES))
-	$(CHECK_PIN) $(CHECK_PYTHON) scripts/hold_buffers.py $(FLOW_OUT) --lef $(LEF_FILES) \
-	    --rst $(HOLD_TABLE).rst > $(HOLD_TABLE).txt
-	cat $(HOLD_TABLE).txt
+	$(HOLD_BUFFERS) --rst $(HOLD_TABLE).rst $(FLOW_OUT) | tee $(HOLD_TABLE).txt
+
+# With one more HB cell than the limit put before SI pins of the final
+# netlist, the check must fail on the count of scan paths and not for any
+# other reason. The earlier stages and the logs stay those of the flow.
+# Without the final stage's log it must stop as well.
+hold-buffer-table-fault:
+	@$(call inputs_exist,$(HOLD_INPUTS) $(LEF_FILES))
+	rm -rf $(HOLD_FAULT)
+	mkdir -p $(HOLD_FAULT)
+	$(CHECK_PIN) $(CHECK_PYTHON) tests/faults/add_scan_hold_buffers.py $(FLOW_OUT)/final/final.v \
+	    $(HOLD_FAULT)/final.v --cells $$(( $(SCAN_HOLD_LIMIT) + 1 ))
+	! $(HOLD_BUFFERS) --netlists $(HOLD_NETLISTS) $(HOLD_FAULT)/final.v --logs $(HOLD_LOGS) \
+	    > $(HOLD_FAULT)/check.txt 2>&1
+	grep "^hold buffers" $(HOLD_FAULT)/check.txt
+	grep -q "^hold buffers FAIL: [0-9]* HB cells on scan paths, over the limit of $(SCAN_HOLD_LIMIT)$$" \
+	    $(HOLD_FAULT)/check.txt
+	! $(HOLD_BUFFERS) --netlists $(HOLD_NETLISTS) $(HOLD_FAULT)/final.v \
+	    --logs $(wordlist 1,3,$(HOLD_LOGS)) $(HOLD_FAULT)/eco.log > $(HOLD_FAULT)/missing.txt 2>&1
+	cat $(HOLD_FAULT)/missing.txt
+	grep -q "^hold buffers FAIL: .* No such file or directory: '$(HOLD_FAULT)/eco.log'$$" $(HOLD_FAULT)/missing.txt
 
 # SCAN LINKS
 SCAN_LINKS     = $(CHECKS)/scan_links

@@ -105,6 +105,12 @@ level's period, against release 1.3's sign-off (run 27):
 | Combinational | 16.70 | 16.54 | 18.33 | 18.17 |
 | Total | 95.13 | 95.52 | 99.82 | 100.27 |
 
+The estimate on synthesized netlists (`make power-estimate`) is no longer a
+target of the main line. It budgeted the RTL changes of 1.2 and 1.3 before
+their layouts, whereas the power of 1.4 moved in the layout, which those
+netlists do not show, and later releases change metal alone. Release 1.3's
+commit still holds it.
+
 Hold-buffer cells of the final netlist by the pins that they finally feed,
 and scan links by the clock branches of their two flops (runs 30 and 32):
 
@@ -165,12 +171,9 @@ Open:
 * The scan enable met its hold margin at FF without a delay cell (+38.7 ps
   at the tree stage), so the root delay of the plan is in the flow but put
   in no cell on this layout.
-* The hold-buffer table and the scan links are reports without a fault
-  target of their own. They stop on a missing or unreadable input, which
-  was seen only in trials outside the repository, not in a committed test.
-* The estimate of power on the synthesized netlists (`make power-estimate`)
-  still compares 1.2 with 1.3 and was not run for 1.4; the power by class
-  comes from sign-off alone.
+* The scan links are a report without a fault target of its own. It stops
+  on a missing or unreadable input, which was seen only in trials outside
+  the repository, not in a committed test.
 * The plan's counts of 1.3's scan links (7,222 within a leaf, 4,176 across
   gates) differ from the project's tracing (7,522 and 4,364, run 30).
 * The view check's port timing tolerance is 5% of the period, 31.2 ps at
@@ -202,8 +205,9 @@ router violation that `signoff/pending` does not list, proves the routed
 netlist equal to the RTL, builds the views and holds the committed ones equal
 to them at both levels, and runs the own checks with their fault targets,
 the done pulse trace, the READ hold test, the spare reach and its fault, the
-hold-buffer table and the scan links among them. Its steps run in three
-pinned lanes side by side, and `build/ci_times.txt` gives the time of each.
+hold-buffer table with its limit on scan paths and its fault, and the scan
+links among them. Its steps run in three pinned lanes side by side, and
+`build/ci_times.txt` gives the time of each.
 `.ci/run` from a fresh clone of commit e0d9fa2, which holds this layout's
 flow and views, with an empty HOME, passed all 48 steps, `make ci` in 476 s
 on 8 cores (run 33).
@@ -216,7 +220,7 @@ took 2,497 s, and `make releases` took 7,738 s from a clean checkout of the
 main line (run 34).
 Other targets: `make synth`, `make place`, `make final`, `make views`,
 `make bench`, `make early`, `make checks`, `make check-levels`,
-`make pin-table`, `make scan-table`, `make power-estimate`,
+`make pin-table`, `make scan-table`,
 `make macro-paths`, `make port-paths`, `make failing-endpoints`,
 `make handover-gap-trace`, `make read-hold`, `make spare-reach`,
 `make hold-buffer-table`, `make scan-links`, `make spare-picture`,
