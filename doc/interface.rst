@@ -5,9 +5,11 @@ This note gives what is seen at the ports and registers of ``mendon``: the
 ports, the packet formats, the register map, the reset, and the outcome
 wherever two requests meet on one address or resource. Numbers and formats of
 the datapath are in the specification. The note
-describes release 1.3. Releases 1.1 and 1.2 have the same function and differ
-only in the cycle behaviour of the packet ports, as the section "Releases 1.1
-and 1.2" gives, and the last section gives where release 1.0 differs.
+describes release 1.5. Release 1.4, and release 1.3 before it, differ only in
+COUNTS and the version, as the section "Release 1.4" gives. Releases 1.1 and
+1.2 have the function of release 1.4 and differ only in the cycle behaviour of
+the packet ports, as the section "Releases 1.1 and 1.2" gives, and the last
+section gives where release 1.0 differs.
 
 Ports
 -----
@@ -146,13 +148,14 @@ APPLY names.
 ========= ========== ====== ========= ======================================
 Address   Name       Access Reset     Fields
 ========= ========== ====== ========= ======================================
-0x00      ID         RO     see field 31:16 0x4D48, 15:8 version 2, 7:0 LAGS
+0x00      ID         RO     see field 31:16 0x4D48, 15:8 version 3, 7:0 LAGS
 0x01      STATUS     RO     0         0 update busy, 1 handover busy,
                                       2 filled, 3 DONE waiting, 15:8
                                       crossfade weight wb
 0x02      COUNTS     RO     0         7:0 malformed packets, 15:8 refused
                                       commands, 23:16 dropped reports;
-                                      each saturates at 255
+                                      each saturates at 255, and a read
+                                      clears all three
 0x03      SLOT       RO     0         input slot counter
 0x10-0x13 WA0-WA3    RW     0         beam A weight of subarray k: 7:0 wi,
                                       15:8 wq (Q1.7)
@@ -174,6 +177,22 @@ sending (it then stands on ``pkt_out_data``). Bit 2 is set once the input slot c
 reached FILL since the reset. The crossfade weight is sampled from the
 combiner and may lag it by a few cycles. ``update busy`` is high from the
 acceptance of an APPLY until its strobe has passed the combiner.
+
+A read of COUNTS clears the three counts, so each read gives the events since
+the read before it. The COUNTS word is read when it is queued (Packet port
+timing), not when it is loaded for sending, and the clear takes place at the
+same edge. At that edge each count takes the increment of that cycle (0 or 1)
+as its new value instead of adding it to the old one. A count at 255 is
+saturated and takes no increment, so it becomes 0. Every event is therefore
+counted in exactly one read value, unless a reset or saturation loses it.
+Events while the queued word waits for ``pkt_out_ready`` count towards the
+next read.
+
+Only a well-formed READ whose range holds 0x02 clears the counts, and it
+clears them once per response. Report and DONE words never clear them. A
+malformed READ gives no response and clears nothing. Between reads each count
+saturates at 255. A reset clears the counts as before, and it wins over a read
+that clears them at the same edge.
 
 Commands
 --------
@@ -243,6 +262,18 @@ Conflicts and order
        wait in the skid buffer meanwhile
    * - READ of a shadow register
      - returns the shadow value, not the one in force
+   * - READ of COUNTS while ``pkt_out_ready`` is low
+     - the COUNTS word gives the counts at the edge at which it is queued, and
+       they are cleared at that edge, even though the word waits in the port.
+       Events while it waits count towards the next read
+   * - Report or DONE words queued after an APPLY or HANDOVER, whatever the
+       command's address field holds
+     - they never clear the counts, and only the COUNTS word of a READ
+       response does
+   * - Malformed READ of a range that holds 0x02
+     - no response and no clear; malformed +1
+   * - Reset at the edge at which a COUNTS word is queued
+     - the reset wins, and every count is 0 after it
    * - HANDOVER to the weight that wb already has
      - accepted, ends at slot N and gives one DONE
    * - HANDOVER while a DONE waits
@@ -290,10 +321,20 @@ Reset returns every register to the value in the table, empties the report
 FIFO, drops a waiting DONE, stops any handover (wb returns to 0) and any
 update, and clears the counts.
 
+Release 1.4
+-----------
+
+Release 1.4 differs from this note in two points, and release 1.3 has the same
+function as release 1.4:
+
+* COUNTS is cleared by reset alone. A read leaves the counts as they are, so
+  each count gives the events since the reset, up to 255.
+* The ID register gives version 2.
+
 Releases 1.1 and 1.2
 --------------------
 
-Releases 1.1 and 1.2 differ from this note in their packet port timing alone:
+Releases 1.1 and 1.2 differ from release 1.4 in their packet port timing alone:
 
 * The parser's register takes each word at the edge at which it moves, with
   no port register and no skid buffer. ``pkt_in_ready`` is low for one cycle
@@ -311,7 +352,7 @@ Releases 1.1 and 1.2 differ from this note in their packet port timing alone:
 Release 1.0
 -----------
 
-Release 1.0 differs from this note in four points:
+Release 1.0 differs from release 1.4 in four points:
 
 * It sends no DONE packet. The modem learns that a handover has ended from
   STATUS bit 1 alone, and needs COUNTS to tell a finished handover from a
