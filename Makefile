@@ -79,6 +79,13 @@ include scripts/docs.mk
 include scripts/releases.mk
 include scripts/spares.mk
 
+# RELEASE 1.5
+# The ECO's rules call this make file again on the ECO's folders, and those
+# calls must not see them.
+ifndef ECO_SUBMAKE
+include eco/counts_clear.mk
+endif
+
 # SIGN-OFF
 SIGNOFF := signoff
 # The main line is signed off at both speed grades on one layout: the level

@@ -102,6 +102,8 @@ def main():
     parser.add_argument("--settings", required=True)
     parser.add_argument("--pins", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--routed", action="store_true",
+                        help="a routed layout whose cells stand where they were placed: utilization is printed, not judged")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -139,9 +141,14 @@ def main():
     util = 100.0 * used / core_area
     target = float(settings["target_util"])
     tolerance = float(settings["util_tolerance"])
-    report("utilization", abs(util - target) <= tolerance and unplaced == 0,
-           "%.1f%% of %.0f um2 (target %.1f +- %.1f), %d unplaced"
-           % (util, core_area, target, tolerance, unplaced))
+    if args.routed:
+        report("utilization", unplaced == 0,
+               "%.1f%% of %.0f um2 after the tree and repairs, judged at placement only, %d unplaced"
+               % (util, core_area, unplaced))
+    else:
+        report("utilization", abs(util - target) <= tolerance and unplaced == 0,
+               "%.1f%% of %.0f um2 (target %.1f +- %.1f), %d unplaced"
+               % (util, core_area, target, tolerance, unplaced))
 
     # SPARES
     spares = [c for c in cells if re.match(r"spare_g\d+_", c[0])]

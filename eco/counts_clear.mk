@@ -1,0 +1,176 @@
+# RELEASE 1.5: COUNTS CLEARED ON READ
+# Release 1.5 is release 1.4 with the patch eco/counts_clear.patch. Its RTL,
+# model, testbench and cases live in a patched copy of the project, which
+# the synthesis of 1.4 turns into the reference netlist. The layout is a
+# metal-only ECO on the final database of 1.4: the pins that the edit list
+# names move to other nets, spare cells included, and only the nets that
+# change are routed again.
+ECO           := counts_clear
+ECO_DIR       := $(BUILD)/eco/$(ECO)
+ECO_SRC       := $(ECO_DIR)/src
+ECO_PATCH     := eco/$(ECO).patch
+ECO_STAMPS    := $(ECO_DIR)/stamps
+ECO_RTL        = $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+ECO_NETLIST   := $(ECO_DIR)/synth/mendon.v
+ECO_FLOW      := $(ECO_DIR)/flow
+ECO_SCRIPTS   := eco/$(ECO)
+ECO_EDITS     := $(ECO_SCRIPTS)/edits.txt
+ECO_CHECKS    := $(ECO_DIR)/checks
+ECO_CONFIGS   := signoff/mendon_1600_$(ECO).toml signoff/mendon_$(ECO).toml
+ECO_LEVELS    := mendon_1600_$(ECO) mendon_$(ECO)
+ECO_VIEW_DIR  := views/$(ECO)
+ECO_COPIED    := rtl tb model tests
+BASE_FLOW     := $(FLOW_OUT)
+
+# The sub-make of the flow and checks of 1.4, pointed at the ECO's folders.
+# The final database is the ECO's own, so that make never rebuilds it from a
+# route stage.
+ECO_MAKE = $(MAKE) --no-print-directory ECO_SUBMAKE=1 FLOW_OUT=$(ECO_FLOW) FLOW_STAMPS=$(ECO_STAMPS)/flow \
+           SYNTH_DIR=$(ECO_DIR)/synth "RTL_FILES=$(ECO_RTL)" CHECKS=$(ECO_CHECKS) \
+           EQUIV_STAGES=$(ECO_CHECKS)/equiv/stages FINAL_NETLIST=$(ECO_FLOW)/final/final.v \
+           PLACED_DEF=$(ECO_FLOW)/final/final.def VIEW_DIR=$(ECO_VIEW_DIR) \
+           "VIEW_LEVELS=$(ECO_LEVELS)" \
+           -o $(ECO_FLOW)/final/final.odb -o $(ECO_FLOW)/final/final.def -o $(ECO_FLOW)/final/final.v
+
+.PHONY: eco-src eco-synth eco-bench eco-cones eco-cones-fault eco-spares eco-spares-fault eco-route eco-final \
+        eco-layout eco-views eco-views-commit eco-checks eco-equiv eco-layers eco-gate eco-picture \
+        eco-signoff eco-manifest
+
+# PATCHED COPY
+$(ECO_STAMPS)/src: FORCE
+	@scripts/stamp.sh $@ 'copy=$(ECO_COPIED)' $(ECO_PATCH) $(shell find $(ECO_COPIED) -type f -not -path '*/__pycache__/*' | sort)
+
+$(ECO_SRC)/.patched: $(ECO_STAMPS)/src
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r $(ECO_COPIED) $(ECO_SRC)/
+	patch -p1 -s -d $(ECO_SRC) < $(ECO_PATCH)
+	touch $@
+
+eco-src: $(ECO_SRC)/.patched
+
+# REFERENCE NETLIST
+# The patched RTL through the synthesis script and settings of release 1.4.
+$(ECO_NETLIST): $(ECO_SRC)/.patched FORCE
+	$(ECO_MAKE) synth
+
+eco-synth: $(ECO_NETLIST)
+
+eco-bench: $(ECO_SRC)/.patched
+	$(SIGNOFF) run $(firstword $(ECO_CONFIGS)) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants \
+	    --out $(ECO_DIR)/signoff_bench
+
+# CONES OF THE COUNTS
+# Every input row of each count's next-state cone, with the edit list applied
+# to 1.4's routed netlist or read from the ECO's own, against the rule of the
+# clear. The fault drops one pin of the edit list, which leaves bit 2 of the
+# malformed count uncleared.
+CLEAR_CONES = $(CHECK_PIN) $(CHECK_PYTHON) scripts/clear_cones.py $(BASE_FLOW)/final/final.v --lib $(LIB_FILES)
+
+eco-cones:
+	$(CLEAR_CONES) --edits $(ECO_EDITS)
+	if [ -f $(ECO_FLOW)/final/final.v ]; then $(CLEAR_CONES) --after $(ECO_FLOW)/final/final.v; fi
+
+eco-cones-fault:
+	mkdir -p $(ECO_CHECKS)/cones_fault
+	grep -v "^_101937_ A1 " $(ECO_EDITS) > $(ECO_CHECKS)/cones_fault/edits.txt
+	! $(CLEAR_CONES) --edits $(ECO_CHECKS)/cones_fault/edits.txt > $(ECO_CHECKS)/cones_fault/check.txt
+	cat $(ECO_CHECKS)/cones_fault/check.txt
+	grep -q "^clear cones FAIL: malformed: 1 bits" $(ECO_CHECKS)/cones_fault/check.txt
+
+# SPARES USED
+# The spare cells that the edit list takes, by group, kind and threshold
+# voltage, against the budget of 64 logic gates from groups within 35 um of
+# the counters, and the spares left near control. The fault asks for a
+# budget under the count.
+ECO_BUDGET  ?= 64
+ECO_REACH   ?= 35
+ECO_SPARES   = $(CHECK_PYTHON) scripts/eco_spares.py --def $(BASE_FLOW)/final/final.def \
+               --netlist $(BASE_FLOW)/final/final.v --edits $(ECO_EDITS) --reach $(ECO_REACH) \
+               --registers 'u_control\.(malformed|refused|dropped)_count\['
+
+eco-spares:
+	mkdir -p $(ECO_DIR)
+	$(ECO_SPARES) --budget $(ECO_BUDGET) --config $(ECO_CONFIGS) --rst $(ECO_DIR)/spares.rst | tee $(ECO_DIR)/spares.txt
+
+eco-spares-fault:
+	mkdir -p $(ECO_CHECKS)/spares_fault
+	! $(ECO_SPARES) --budget 16 > $(ECO_CHECKS)/spares_fault/check.txt
+	cat $(ECO_CHECKS)/spares_fault/check.txt
+	grep -q "^eco spares FAIL: .* over the budget of 16" $(ECO_CHECKS)/spares_fault/check.txt
+
+# LAYOUT STEPS
+ECO_COMMON = flow/settings.tcl $(PLATFORM_SCRIPTS) $(LIB_FILES) $(FAST_LIB_FILES) $(LEF_FILES) $(TIMING_INPUTS)
+
+$(ECO_STAMPS)/layout/route: $(BASE_FLOW)/final/final.odb FORCE
+	@scripts/stamp.sh $@ '$(FLOW_SETTINGS)' $(ECO_COMMON) $(ECO_SCRIPTS)/edit.tcl $(ECO_EDITS) \
+	    $(BASE_FLOW)/final/final.odb
+
+$(ECO_STAMPS)/layout/final: $(ECO_FLOW)/route/route.odb FORCE
+	@scripts/stamp.sh $@ '$(FLOW_SETTINGS)' $(ECO_COMMON) $(RCX_RULES) $(ECO_SCRIPTS)/final.tcl \
+	    $(ECO_FLOW)/route/route.odb
+
+$(ECO_FLOW)/route/route.odb: $(ECO_STAMPS)/layout/route
+	mkdir -p $(ECO_FLOW)/route
+	BASE_DB=$(BASE_FLOW)/final/final.odb EDITS=$(ECO_EDITS) RESULTS_DIR=$(ECO_FLOW)/route \
+	    $(PIN) $(PNR) -log $(ECO_FLOW)/route/route.log $(ECO_SCRIPTS)/edit.tcl > /dev/null
+	grep -h "^eco \|^worst \|^drc \|^antenna " $(ECO_FLOW)/route/route.log
+
+$(ECO_FLOW)/final/final.odb: $(ECO_STAMPS)/layout/final
+	mkdir -p $(ECO_FLOW)/final
+	INPUT_DIR=$(ECO_FLOW)/route RESULTS_DIR=$(ECO_FLOW)/final \
+	    $(PIN) $(PNR) -log $(ECO_FLOW)/final/final.log $(ECO_SCRIPTS)/final.tcl > /dev/null
+	grep -h "^worst \|^new logic \|^tns \|^Design area" $(ECO_FLOW)/final/final.log
+
+$(ECO_FLOW)/final/final.def $(ECO_FLOW)/final/final.v: $(ECO_FLOW)/final/final.odb
+
+eco-route: $(ECO_FLOW)/route/route.odb
+
+# The GDS, the skew and endpoint reports and the views come from the rules
+# of the 1.4 flow.
+eco-final: $(ECO_FLOW)/final/final.odb
+	$(ECO_MAKE) final
+
+eco-views: eco-final
+	$(ECO_MAKE) views
+
+eco-views-commit: eco-views
+	$(ECO_MAKE) views-commit
+
+eco-layout: eco-final eco-views
+
+# MASKS
+# Wires, vias and fill of 1.5 against 1.4, layer by layer, from the two DEFs.
+eco-layers: $(ECO_FLOW)/final/final.def
+	$(CHECK_PIN) $(CHECK_PYTHON) scripts/compare_layers.py $(BASE_FLOW)/final/final.def $< \
+	    --lef $(firstword $(LEF_FILES)) --rst $(ECO_DIR)/layers.rst | tee $(ECO_DIR)/layers.txt
+
+# OWN CHECKS
+# The checks of release 1.4 on the ECO's layout and the patched RTL.
+# The floorplan check reads the routed layout, whose cells stand where 1.4
+# placed them, so its utilization is judged on 1.4's placement alone. The
+# abstract of 1.5 must equal 1.4's but for the line that names its source.
+eco-checks: eco-final eco-views $(ECO_NETLIST)
+	$(CHECK_FLOORPLAN) $(ECO_FLOW)/final/final.def --routed
+	$(ECO_MAKE) xcheck scan-shift slvt-share spare-reach equiv
+	$(MAKE) --no-print-directory eco-cones eco-spares
+	diff <(tail -n +2 $(BASE_FLOW)/views/mendon.lef) <(tail -n +2 $(ECO_FLOW)/views/mendon.lef)
+	@echo "eco lef: equal to release 1.4's"
+
+eco-equiv: eco-final $(ECO_NETLIST)
+	$(ECO_MAKE) equiv
+
+# FLOW GATE
+# Negative slack or router violations of the ECO fail CI, as in the flow.
+eco-gate: $(ECO_FLOW)/final/final.odb
+	python3 scripts/flow_gate.py --place-log $(ECO_FLOW)/route/route.log \
+	    --route-log $(ECO_FLOW)/route/route.log $(ECO_FLOW)/final/final.log
+
+# SIGN-OFF
+eco-signoff: eco-layout eco-checks
+	$(foreach config,$(ECO_CONFIGS),$(SIGNOFF) run $(config) -j $(THREADS) $(SIGNOFF_BARS) &&) true
+	$(ECO_MAKE) views-check manifest RUN="make eco-signoff" \
+	    "SIGNOFF_RUNS=$(addprefix build/signoff/,$(ECO_LEVELS))"
+
+eco-manifest:
+	$(ECO_MAKE) views-check manifest RUN="$(RUN)" "SIGNOFF_RUNS=$(addprefix build/signoff/,$(ECO_LEVELS))"
