@@ -32,7 +32,7 @@ ECO_MAKE = $(MAKE) --no-print-directory ECO_SUBMAKE=1 FLOW_OUT=$(ECO_FLOW) FLOW_
            "VIEW_LEVELS=$(ECO_LEVELS)" \
            -o $(ECO_FLOW)/final/final.odb -o $(ECO_FLOW)/final/final.def -o $(ECO_FLOW)/final/final.v
 
-.PHONY: eco-src eco-synth eco-bench eco-cones eco-cones-fault eco-spares eco-spares-fault eco-route eco-final \
+.PHONY: eco-src eco-synth eco-bench eco-read-exit-fault eco-cones eco-cones-fault eco-spares eco-spares-fault eco-route eco-final \
         eco-layout eco-views eco-views-commit eco-checks eco-equiv eco-layers eco-gate eco-picture \
         eco-signoff eco-manifest
 
@@ -59,6 +59,29 @@ eco-synth: $(ECO_NETLIST)
 eco-bench: $(ECO_SRC)/.patched
 	$(SIGNOFF) run $(firstword $(ECO_CONFIGS)) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants \
 	    --out $(ECO_DIR)/signoff_bench
+
+# READ EXIT
+# The mutant that survived the locked bench of 1.3 and 1.4 (the parser
+# leaving a READ before its last word is queued) must fail the counts case
+# of the 1.5 bench, and the patched RTL must pass it. The simulator runs in
+# the patched copy, where the bench finds the cases of 1.5.
+READ_EXIT       = $(ECO_CHECKS)/read_exit
+ECO_BENCH_FILES = $(addprefix $(abspath $(ECO_SRC))/,tb/mendon_tb.sv tb/fakeram_256x64.sv tb/icg_model.sv \
+                  rtl/models/tie_cells.sv)
+
+eco-read-exit-fault: $(ECO_SRC)/.patched
+	rm -rf $(READ_EXIT)
+	mkdir -p $(READ_EXIT)
+	$(CHECK_PYTHON) tests/faults/read_exit_early.py $(ECO_SRC)/rtl $(READ_EXIT)/rtl
+	printf '%s\n' $(ECO_BENCH_FILES) $(abspath $(ECO_RTL)) > $(READ_EXIT)/patched.f
+	printf '%s\n' $(ECO_BENCH_FILES) $(abspath $(addprefix $(READ_EXIT)/,$(RTL_FILES))) > $(READ_EXIT)/fault.f
+	cd $(ECO_SRC) && timeout 300 $(CHECK_PIN) $(call sim_command,$(abspath $(READ_EXIT))/patched.f,mendon_tb,1,1,+test=counts) \
+	    > $(abspath $(READ_EXIT))/patched.log 2>&1 || true
+	cd $(ECO_SRC) && timeout 300 $(CHECK_PIN) $(call sim_command,$(abspath $(READ_EXIT))/fault.f,mendon_tb,1,1,+test=counts) \
+	    > $(abspath $(READ_EXIT))/fault.log 2>&1 || true
+	grep -x "BENCH PASS" $(READ_EXIT)/patched.log
+	grep -m 2 "^BENCH ERROR counts .*read response" $(READ_EXIT)/fault.log
+	grep "^BENCH FAIL counts" $(READ_EXIT)/fault.log
 
 # CONES OF THE COUNTS
 # Every input row of each count's next-state cone, with the edit list applied
@@ -100,21 +123,48 @@ eco-spares-fault:
 	grep -q "^eco spares FAIL: .* over the budget of 16" $(ECO_CHECKS)/spares_fault/check.txt
 
 # LAYOUT STEPS
+# The edit moves the pins on 1.4's final database and keeps every wire. The
+# router then works in a session of its own on a scratch DEF: the new nets
+# and the changed nets that have no wire above M5 are routed whole, and a
+# changed net with wires above M5 keeps them, loses what touched a pin that
+# it left and joins each pin that it gained to its nearest old pin. Every
+# other wire in the window is a blockage, and new wires stay on M2 to M5.
+# The new wires are then spliced into the edited DEF.
 ECO_COMMON = flow/settings.tcl $(PLATFORM_SCRIPTS) $(LIB_FILES) $(FAST_LIB_FILES) $(LEF_FILES) $(TIMING_INPUTS)
+HOLD_WIRING = $(PYTHON) scripts/hold_wiring.py
 
-$(ECO_STAMPS)/layout/route: $(BASE_FLOW)/final/final.odb FORCE
-	@scripts/stamp.sh $@ '$(FLOW_SETTINGS)' $(ECO_COMMON) $(ECO_SCRIPTS)/edit.tcl $(ECO_EDITS) \
+$(ECO_STAMPS)/layout/edit: $(BASE_FLOW)/final/final.odb FORCE
+	@scripts/stamp.sh $@ '$(FLOW_SETTINGS)' flow/settings.tcl $(ECO_SCRIPTS)/edit.tcl $(ECO_EDITS) \
 	    $(BASE_FLOW)/final/final.odb
+
+$(ECO_STAMPS)/layout/route: $(ECO_FLOW)/edit/edited.def FORCE
+	@scripts/stamp.sh $@ '$(FLOW_SETTINGS)' $(ECO_COMMON) scripts/hold_wiring.py $(ECO_SCRIPTS)/route.tcl \
+	    $(ECO_SCRIPTS)/load.tcl $(BASE_FLOW)/final/final.def $(ECO_FLOW)/edit/edited.def
 
 $(ECO_STAMPS)/layout/final: $(ECO_FLOW)/route/route.odb FORCE
 	@scripts/stamp.sh $@ '$(FLOW_SETTINGS)' $(ECO_COMMON) $(RCX_RULES) $(ECO_SCRIPTS)/final.tcl \
 	    $(ECO_FLOW)/route/route.odb
 
+$(ECO_FLOW)/edit/edited.def: $(ECO_STAMPS)/layout/edit
+	mkdir -p $(ECO_FLOW)/edit
+	BASE_DB=$(BASE_FLOW)/final/final.odb EDITS=$(ECO_EDITS) RESULTS_DIR=$(ECO_FLOW)/edit \
+	    $(PIN) $(PNR) -log $(ECO_FLOW)/edit/edit.log $(ECO_SCRIPTS)/edit.tcl > /dev/null
+	grep -h "^eco " $(ECO_FLOW)/edit/edit.log
+
 $(ECO_FLOW)/route/route.odb: $(ECO_STAMPS)/layout/route
+	rm -rf $(ECO_FLOW)/route
 	mkdir -p $(ECO_FLOW)/route
-	BASE_DB=$(BASE_FLOW)/final/final.odb EDITS=$(ECO_EDITS) RESULTS_DIR=$(ECO_FLOW)/route \
-	    $(PIN) $(PNR) -log $(ECO_FLOW)/route/route.log $(ECO_SCRIPTS)/edit.tcl > /dev/null
-	grep -h "^eco \|^worst \|^drc \|^antenna " $(ECO_FLOW)/route/route.log
+	$(PIN) $(HOLD_WIRING) scratch --base $(BASE_FLOW)/final/final.def --edited $(ECO_FLOW)/edit/edited.def \
+	    --lef $(LEF_FILES) --out $(ECO_FLOW)/route/scratch.def --cuts $(ECO_FLOW)/route/cuts.txt \
+	    | tee $(ECO_FLOW)/route/scratch.txt
+	INPUT_DIR=$(ECO_FLOW)/route RESULTS_DIR=$(ECO_FLOW)/route \
+	    $(PIN) $(PNR) -log $(ECO_FLOW)/route/route.log $(ECO_SCRIPTS)/route.tcl > /dev/null
+	grep -h "^drc " $(ECO_FLOW)/route/route.log
+	$(PIN) $(HOLD_WIRING) splice --edited $(ECO_FLOW)/edit/edited.def --routed $(ECO_FLOW)/route/routed.def \
+	    --cuts $(ECO_FLOW)/route/cuts.txt --out $(ECO_FLOW)/route/route.def | tee $(ECO_FLOW)/route/splice.txt
+	RESULTS_DIR=$(ECO_FLOW)/route $(PIN) $(PNR) -log $(ECO_FLOW)/route/load.log $(ECO_SCRIPTS)/load.tcl > /dev/null
+	grep -h "^antenna " $(ECO_FLOW)/route/load.log
+	cp $(ECO_FLOW)/edit/used_spares.txt $(ECO_FLOW)/edit/changed_nets.txt $(ECO_FLOW)/route/
 
 $(ECO_FLOW)/final/final.odb: $(ECO_STAMPS)/layout/final
 	mkdir -p $(ECO_FLOW)/final
@@ -162,9 +212,20 @@ eco-equiv: eco-final $(ECO_NETLIST)
 
 # FLOW GATE
 # Negative slack or router violations of the ECO fail CI, as in the flow.
+# The ECO places nothing, so the final stage's timing stands for placement.
 eco-gate: $(ECO_FLOW)/final/final.odb
-	python3 scripts/flow_gate.py --place-log $(ECO_FLOW)/route/route.log \
+	python3 scripts/flow_gate.py --place-log $(ECO_FLOW)/final/final.log \
 	    --route-log $(ECO_FLOW)/route/route.log $(ECO_FLOW)/final/final.log
+
+# PICTURE
+# The region of the edit: used spares in red, the count registers in blue,
+# new wires by layer and cut wires in dark grey.
+eco-picture: $(ECO_FLOW)/final/final.def
+	$(CHECK_PYTHON) scripts/eco_picture.py $< --lef $(wordlist 2,$(words $(LEF_FILES)),$(LEF_FILES)) \
+	    --routed $(ECO_FLOW)/route/routed.def --cuts $(ECO_FLOW)/route/cuts.txt \
+	    --used $(ECO_FLOW)/route/used_spares.txt --registers 'u_control\.(malformed|refused|dropped)_count\[' \
+	    --out $(ECO_FLOW)/final/eco_region.svg
+	$(CONVERT) $(ECO_FLOW)/final/eco_region.svg $(ECO_FLOW)/final/eco_region.png
 
 # SIGN-OFF
 eco-signoff: eco-layout eco-checks

@@ -54,11 +54,11 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# The edit list changes 52 nets: 24 new ones, on the outputs of the spare
-# cells, and 28 that lose or gain a pin (make eco-spares counts them).
+# The edit list changes 53 nets: 24 new ones, on the outputs of the spare
+# cells, and 29 that lose or gain a pin (make eco-spares counts them).
 [[goal]]
 figure = "nets_rerouted"
-max = 52
+max = 53
 
 [[rebuilt]]
 committed = "views/counts_clear/mendon.lef"

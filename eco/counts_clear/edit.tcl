@@ -3,15 +3,7 @@ set results $::env(RESULTS_DIR)
 set_thread_count $::env(THREADS)
 
 # DESIGN
-set ::clock_tree_built 1
-define_corners ss ff
-foreach lib $::env(LIB_FILES) { read_liberty -corner ss $lib }
-foreach lib $::env(FAST_LIB_FILES) { read_liberty -corner ff $lib }
 read_db $::env(BASE_DB)
-read_sdc $::env(SDC_FUNC)
-set_propagated_clock [all_clocks]
-source $::env(PLATFORM_DIR)/setRC.tcl
-set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 
 proc write_lines {path lines} {
@@ -21,8 +13,7 @@ proc write_lines {path lines} {
 }
 
 # EDITS
-# Each line of the edit list moves one pin to a net, by name. The nets that
-# lose or gain a pin are routed again, and nothing else changes.
+# Each line of the edit list moves one pin to a net, by name.
 set changed [dict create]
 set created 0
 set used [dict create]
@@ -82,34 +73,7 @@ foreach name [dict keys $changed] {
     if {$drivers != 1} { error "net $name has $drivers drivers after the edit" }
 }
 
-# ROUTE
-# The changed nets lose their wires and are routed again, globally and in
-# detail. Every other net keeps its guides, and the router only mends what
-# the new wires touch.
-global_route -start_incremental
-foreach net [dict values $changed] {
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-}
-global_route -end_incremental -congestion_report_file $results/congestion.rpt
-estimate_parasitics -global_routing
-foreach corner {ss ff} {
-    puts [format "worst global setup %s %.1f ps, hold %s %.1f ps" \
-        $corner [worst_slack -max -corner $corner] $corner [worst_slack -min -corner $corner]]
-}
-
-detailed_route -output_drc $results/route_drc.rpt \
-    -bottom_routing_layer [lindex [split $signal_layers -] 0] \
-    -top_routing_layer $top_signal_layer -verbose 1
-
-set markers 0
-if {[file exists $results/route_drc.rpt]} {
-    set handle [open $results/route_drc.rpt]
-    foreach line [split [read $handle] \n] {
-        if {[string match "violation type*" $line]} { incr markers }
-    }
-    close $handle
-}
-puts "drc markers after the eco route: $markers"
-puts "antenna violations after routing: [check_antennas -report_file $results/antenna.rpt]"
-
-write_db $results/route.odb
+# The edited database keeps every wire of 1.4. The DEF goes to the router's
+# own session, which routes the new connections beside those wires.
+write_db $results/edited.odb
+write_def $results/edited.def
