@@ -151,6 +151,7 @@ signoff: final views check-floorplan check-levels xcheck scan-shift slvt-share e
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_BARS)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG_1440) -j $(THREADS) $(SIGNOFF_BARS)
 	$(MAKE) --no-print-directory views-check manifest RUN="make signoff"
+	$(MAKE) --no-print-directory eco-signoff SIGNOFF_BARS="$(SIGNOFF_BARS)" ECO_RUN="make signoff"
 
 clean:
 	rm -rf $(SYNTH_DIR) $(BUILD)/flow $(BUILD)/signoff_early $(BUILD)/signoff_early_synth $(BUILD)/signoff_bench

@@ -33,8 +33,8 @@ ECO_MAKE = $(MAKE) --no-print-directory ECO_SUBMAKE=1 FLOW_OUT=$(ECO_FLOW) FLOW_
            -o $(ECO_FLOW)/final/final.odb -o $(ECO_FLOW)/final/final.def -o $(ECO_FLOW)/final/final.v
 
 .PHONY: eco-src eco-synth eco-bench eco-read-exit-fault eco-cones eco-cones-fault eco-spares eco-spares-fault eco-route eco-final \
-        eco-layout eco-views eco-views-commit eco-checks eco-equiv eco-layers eco-gate eco-picture \
-        eco-signoff eco-manifest
+        eco-layout eco-views eco-views-commit eco-checks eco-equiv eco-layers eco-layers-fault eco-gate eco-picture \
+        eco-signoff eco-bench-ci eco-manifest
 
 # PATCHED COPY
 $(ECO_STAMPS)/src: FORCE
@@ -191,21 +191,31 @@ eco-layout: eco-final eco-views
 
 # MASKS
 # Wires, vias and fill of 1.5 against 1.4, layer by layer, from the two DEFs.
+# The masks from V5 up must be 1.4's. The fault moves one M6 wire of the
+# ECO's DEF by a track.
+COMPARE_LAYERS = $(CHECK_PIN) $(CHECK_PYTHON) scripts/compare_layers.py $(BASE_FLOW)/final/final.def \
+                 --lef $(firstword $(LEF_FILES)) --same-from V5
+
 eco-layers: $(ECO_FLOW)/final/final.def
-	$(CHECK_PIN) $(CHECK_PYTHON) scripts/compare_layers.py $(BASE_FLOW)/final/final.def $< \
-	    --lef $(firstword $(LEF_FILES)) --rst $(ECO_DIR)/layers.rst | tee $(ECO_DIR)/layers.txt
+	$(COMPARE_LAYERS) $< --rst $(ECO_DIR)/layers.rst | tee $(ECO_DIR)/layers.txt
+
+eco-layers-fault: $(ECO_FLOW)/final/final.def
+	mkdir -p $(ECO_CHECKS)/layers_fault
+	$(CHECK_PYTHON) tests/faults/move_wire.py $< $(ECO_CHECKS)/layers_fault/moved.def
+	! $(COMPARE_LAYERS) $(ECO_CHECKS)/layers_fault/moved.def > $(ECO_CHECKS)/layers_fault/check.txt
+	tail -2 $(ECO_CHECKS)/layers_fault/check.txt
+	grep -q "^layers FAIL: M6 differ, and V5 and above must not" $(ECO_CHECKS)/layers_fault/check.txt
 
 # OWN CHECKS
 # The checks of release 1.4 on the ECO's layout and the patched RTL.
 # The floorplan check reads the routed layout, whose cells stand where 1.4
 # placed them, so its utilization is judged on 1.4's placement alone. The
-# abstract of 1.5 must equal 1.4's but for the line that names its source.
+# abstract of 1.5 must hold 1.4's outline, pins and obstructions.
 eco-checks: eco-final eco-views $(ECO_NETLIST)
 	$(CHECK_FLOORPLAN) $(ECO_FLOW)/final/final.def --routed
 	$(ECO_MAKE) xcheck scan-shift slvt-share spare-reach equiv
 	$(MAKE) --no-print-directory eco-cones eco-spares
-	diff <(tail -n +2 $(BASE_FLOW)/views/mendon.lef) <(tail -n +2 $(ECO_FLOW)/views/mendon.lef)
-	@echo "eco lef: equal to release 1.4's"
+	$(PYTHON) scripts/compare_lef.py --obstructions $(BASE_FLOW)/views/mendon.lef $(ECO_FLOW)/views/mendon.lef
 
 eco-equiv: eco-final $(ECO_NETLIST)
 	$(ECO_MAKE) equiv
@@ -228,10 +238,20 @@ eco-picture: $(ECO_FLOW)/final/final.def
 	$(CONVERT) $(ECO_FLOW)/final/eco_region.svg $(ECO_FLOW)/final/eco_region.png
 
 # SIGN-OFF
-eco-signoff: eco-layout eco-checks
+# Both levels of release 1.5, after the own checks of its layout. make
+# signoff runs this after the base's sign-off, with its bars.
+ECO_RUN ?= make eco-signoff
+
+eco-signoff: eco-layout eco-checks eco-layers eco-read-exit-fault
 	$(foreach config,$(ECO_CONFIGS),$(SIGNOFF) run $(config) -j $(THREADS) $(SIGNOFF_BARS) &&) true
-	$(ECO_MAKE) views-check manifest RUN="make eco-signoff" \
+	$(ECO_MAKE) views-check manifest RUN="$(ECO_RUN)" \
 	    "SIGNOFF_RUNS=$(addprefix build/signoff/,$(ECO_LEVELS))"
+
+# CI's sign-off of the patched design: the lock, the design description and
+# the bench of 1.5 at both levels.
+eco-bench-ci: $(ECO_SRC)/.patched
+	$(foreach config,$(ECO_CONFIGS),$(SIGNOFF) run $(config) -j $(SIGNOFF_JOBS) --only lock,design,bench \
+	    --out $(ECO_DIR)/signoff_ci/$(basename $(notdir $(config))) &&) true
 
 eco-manifest:
 	$(ECO_MAKE) views-check manifest RUN="$(RUN)" "SIGNOFF_RUNS=$(addprefix build/signoff/,$(ECO_LEVELS))"

@@ -16,9 +16,10 @@ CI_LOGS  := $(BUILD)/ci_logs
 CI_SHARES = flow=2 bench=3 early=3
 
 CI_LANE.flow  = synth floorplan pdn place-db cts-db route eco final-skew gds final-endpoints final gate \
-                equiv scan-shift scan-shift-fault
+                equiv scan-shift scan-shift-fault eco-final eco-gate eco-equiv eco-cones eco-spares eco-layers
 CI_LANE.bench = bench cts clock-skew-fault slvt-share slvt-share-fault spare-reach spare-reach-fault scan-links \
-                hold-buffer-table hold-buffer-table-fault
+                hold-buffer-table hold-buffer-table-fault eco-src eco-bench-ci eco-read-exit-fault eco-cones-fault \
+                eco-spares-fault eco-layers-fault
 CI_LANE.early = check check-levels-fault model sine-table sine-table-fault xcheck xcheck-fault handover-gap-fault \
                 handover-gap-trace handover-gap-trace-fault read-hold read-hold-fault dump-window-fault \
                 equiv-stages place \
@@ -56,6 +57,10 @@ ci-equiv: ci-equiv-stages ci-eco
 ci-scan-shift ci-scan-shift-fault ci-slvt-share ci-slvt-share-fault: ci-eco
 ci-spare-reach ci-spare-reach-fault ci-scan-links ci-hold-buffer-table ci-hold-buffer-table-fault: ci-eco
 ci-views: ci-final
+ci-eco-final: ci-final
+ci-eco-cones-fault ci-eco-spares-fault: ci-eco
+ci-eco-equiv: ci-eco-src
+ci-eco-layers-fault: ci-eco-final
 ci-pin-table-fault: ci-eco
 
 ci_chain = $(if $(word 2,$(1)),$(eval ci-$(word 2,$(1)): ci-$(word 1,$(1)))$(call ci_chain,$(wordlist 2,$(words $(1)),$(1))))

@@ -8,6 +8,7 @@ parser.add_argument("before")
 parser.add_argument("after")
 parser.add_argument("--lef", nargs="+", default=[], help="technology LEF, for the layers of its vias")
 parser.add_argument("--rst", help="the table in reStructuredText")
+parser.add_argument("--same-from", help="this layer and those above it must not differ")
 args = parser.parse_args()
 
 ORDER = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
@@ -153,6 +154,7 @@ for row in rows:
     print("%-6s %14d %8d %8d  %s" % row)
 changed = [row[0] for row in rows if row[4] == "differs"]
 print("layers that differ: %s" % (" ".join(changed) if changed else "none"))
+held = ORDER[ORDER.index(args.same_from):] if args.same_from else []
 
 if args.rst:
     with open(args.rst, "w") as out:
@@ -165,3 +167,9 @@ if args.rst:
         for row in rows:
             out.write(" ".join(str(v).ljust(w) for v, w in zip(row, widths)).rstrip() + "\n")
         out.write(rule + "\n")
+
+if held:
+    moved_up = [layer for layer in changed if layer in held]
+    if moved_up:
+        fail("%s differ, and %s and above must not" % (" ".join(moved_up), args.same_from))
+    print("layers PASS: %s to %s as in the base" % (held[0], held[-1]))

@@ -28,6 +28,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("reference", help="LEF of the release whose pins and outline must be kept")
     parser.add_argument("lef", help="LEF to compare")
+    parser.add_argument("--obstructions", action="store_true", help="the obstructions must equal the reference's too")
     args = parser.parse_args()
 
     name_a, size_a, pins_a, shapes_a = read(args.reference)
@@ -48,6 +49,8 @@ def main():
     # The obstructions follow the routing near the die edge and may differ.
     common = len(set(shapes_a) & set(shapes_b))
     print("obstructions: %d shapes, %d in the reference, %d shared" % (len(shapes_b), len(shapes_a), common))
+    if args.obstructions and shapes_a != shapes_b:
+        failures.append("obstructions differ from the reference")
     if failures:
         print("pins FAIL: " + "; ".join(failures))
         sys.exit(1)

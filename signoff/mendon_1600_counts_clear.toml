@@ -30,11 +30,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched into chains after the floorplan; the RTL ties scan_out low"
 
-# Release 1.5 changes metal alone on the routed layout of release 1.4.
+# Release 1.5 changes metal alone on the routed layout of release 1.4, and
+# its new wires stay below M6, so the masks from V5 up are those of 1.4.
 [frozen]
 start = "$base/final/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-layers = ["V7", "M8", "V8", "M9"]
+layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
 except = []
 reason = "the clear of COUNTS and version 3 of the ID are made from spare cells and one tie of release 1.4 by new connections"
 
