@@ -32,7 +32,7 @@ ECO_MAKE = $(MAKE) --no-print-directory ECO_SUBMAKE=1 FLOW_OUT=$(ECO_FLOW) FLOW_
            "VIEW_LEVELS=$(ECO_LEVELS)" \
            -o $(ECO_FLOW)/final/final.odb -o $(ECO_FLOW)/final/final.def -o $(ECO_FLOW)/final/final.v
 
-.PHONY: eco-src eco-synth eco-bench eco-read-exit-fault eco-cones eco-cones-fault eco-spares eco-spares-fault eco-route eco-final \
+.PHONY: eco-src eco-synth eco-model eco-bench eco-read-exit-fault eco-cones eco-cones-fault eco-spares eco-spares-fault eco-route eco-final \
         eco-layout eco-views eco-views-commit eco-checks eco-equiv eco-layers eco-layers-fault eco-gate eco-picture \
         eco-signoff eco-bench-ci eco-manifest
 
@@ -55,6 +55,9 @@ $(ECO_NETLIST): $(ECO_SRC)/.patched FORCE
 	$(ECO_MAKE) synth
 
 eco-synth: $(ECO_NETLIST)
+
+eco-model: $(ECO_SRC)/.patched
+	cd $(ECO_SRC) && $(PYTHON) -m pytest -q -p no:cacheprovider model
 
 eco-bench: $(ECO_SRC)/.patched
 	$(SIGNOFF) run $(firstword $(ECO_CONFIGS)) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants \

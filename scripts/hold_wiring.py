@@ -273,8 +273,10 @@ for name, keys in lost.items():
                     cuts.setdefault(name, [])
                     if route not in cuts[name]:
                         cuts[name].append(route)
-# What hangs on a cut and leads to no pin is taken off too, up to M5, so
-# that it walls in no pin. Wires on M6 and above stay.
+# What hangs on a cut and leads to no pin is taken off too, so that it walls
+# in no pin, but nothing above M5 and nothing that touches a wire above M5,
+# and a patch goes only with every wire that it touched. A via is taken off
+# when one of its two metals touches nothing, so no bare landing is left.
 LOW = {"M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5"}
 
 
@@ -286,23 +288,43 @@ for name, removed in cuts.items():
     if name not in kept:
         continue
     net = edited.nets[name]
-    elements = [(route, shapes(route, net["ndr"], widths, vias, ndr_widths)) for route in net["routes"]]
+    elements = {route: shapes(route, net["ndr"], widths, vias, ndr_widths) for route in net["routes"]}
     pins = [r for key in net["pins"] if key[0] != "PIN" for r in pin_rects(edited, macros, *key)]
-    alive = {route for route, _ in elements} - set(removed)
+    alive = set(elements) - set(removed)
+    patches = {route for route in elements if "RECT" in route.split()}
+    protected = {route for route, rects in elements.items() if route in alive and (
+        not all(r[0] in LOW for r in rects)
+        or any(touch(a, b) for other, others in elements.items() if other in alive
+               and not all(r[0] in LOW for r in others) for a in rects for b in others))}
+
+    def linked(route, layer):
+        rects = [r for r in elements[route] if r[0] == layer]
+        if any(touch(r, p) for r in rects for p in pins):
+            return True
+        return any(touch(a, b) for other in alive if other != route and other not in patches
+                   for a in rects for b in elements[other])
+
     pruned = True
     while pruned:
         pruned = False
-        for route, rects in elements:
-            if route not in alive or not all(r[0] in LOW for r in rects):
+        for route in list(alive):
+            if route in protected or route in patches:
                 continue
-            if any(touch(r, p) for r in rects for p in pins):
-                continue
-            neighbours = sum(1 for other, others in elements if other in alive and other != route
-                             and any(touch(a, b) for a in rects for b in others))
-            if neighbours <= 1:
+            metals = sorted({r[0] for r in elements[route] if r[0].startswith("M")})
+            if len(metals) == 2:
+                loose = not all(linked(route, metal) for metal in metals)
+            else:
+                ends = sum(1 for other in alive if other != route and other not in patches
+                           and any(touch(a, b) for a in elements[route] for b in elements[other]))
+                loose = ends <= 1 and not any(touch(r, p) for r in elements[route] for p in pins)
+            if loose:
                 alive.discard(route)
                 removed.append(route)
                 pruned = True
+    for route in patches & alive:
+        if not any(touch(a, b) for other in alive - patches for a in elements[route] for b in elements[other]):
+            alive.discard(route)
+            removed.append(route)
 
 with open(args.cuts, "w") as out:
     for name, routes in sorted(cuts.items()):
