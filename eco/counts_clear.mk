@@ -24,10 +24,12 @@ BASE_FLOW     := $(FLOW_OUT)
 
 # The sub-make of the flow and checks of 1.4, pointed at the ECO's folders.
 # The final database is the ECO's own, so that make never rebuilds it from a
-# route stage.
+# route stage. CHECK_NETLIST is given again, since CI sets it to the base's
+# netlist on the command line, which sub-makes inherit.
 ECO_MAKE = $(MAKE) --no-print-directory ECO_SUBMAKE=1 FLOW_OUT=$(ECO_FLOW) FLOW_STAMPS=$(ECO_STAMPS)/flow \
            SYNTH_DIR=$(ECO_DIR)/synth "RTL_FILES=$(ECO_RTL)" CHECKS=$(ECO_CHECKS) \
            EQUIV_STAGES=$(ECO_CHECKS)/equiv/stages FINAL_NETLIST=$(ECO_FLOW)/final/final.v \
+           CHECK_NETLIST=$(ECO_FLOW)/final/final.v \
            PLACED_DEF=$(ECO_FLOW)/final/final.def VIEW_DIR=$(ECO_VIEW_DIR) \
            "VIEW_LEVELS=$(ECO_LEVELS)" \
            -o $(ECO_FLOW)/final/final.odb -o $(ECO_FLOW)/final/final.def -o $(ECO_FLOW)/final/final.v
