@@ -10,7 +10,9 @@ R12, with the notes that follow the table. The plan of release 1.2, the power
 recovery at the same clock, outline and pins, added R13 and R14. The plan of
 release 1.3, the 1.6 GHz grade of the same layout, added R15 to R18. The
 plan of release 1.4, a new base layout of the 1.3 function for metal-only
-ECOs, added R19 to R22. The column "Status" says what has been run.
+ECOs, added R19 to R22. The plan of release 1.5, which clears COUNTS on a
+read in a metal-only ECO on release 1.4, added R23 to R27. The column
+"Status" says what has been run.
 
 Findings
 --------
@@ -357,6 +359,79 @@ Findings
        share of the final netlist (``make slvt-share``)
      - fixed; drive 1 and more, 39 LVT and 38 SLVT groups, 1.40 um2 a
        group; SLVT 29.9% of the final netlist's cells (run 32)
+   * - R23
+     - high
+     - The plan cleared the counts when the COUNTS word is loaded for
+       sending, as releases 1.1 and 1.2 read it. From 1.3 a word is read when
+       it is queued, and it waits while ``pkt_out_ready`` is low. A READ of
+       COUNTS is queued reading malformed = 0, the modem holds ready low and
+       sends three malformed packets, and the clear at the load makes the
+       next READ give 0: three events are in no read value.
+     - The clear takes place at the edge at which the COUNTS word is queued,
+       in the plan, the interface specification and the model. Events while
+       the word waits count towards the next read.
+     - bench run ``counts`` of release 1.5
+     - fixed; ``counts`` passes on the patched RTL and on both netlists, and
+       fails on 1.4's RTL from its first reads of the ID and COUNTS on, so
+       that the bench stops before the R23 sequence (run 35)
+   * - R24
+     - high
+     - Every spare group ties low only and holds no AND2, and the D nets of
+       bits 7 to 1 are driven by non-inverting gates with fanout 1. An AND
+       with the clear in front of each D pin costs two gates, about 53 in
+       all, and the four SLVT groups within 20 um hold only 16 inverting
+       cells of the kinds that make an AND.
+     - At most 64 spare logic gates from the groups within 35 um, LVT or SLVT
+       as each path's slack allows, with a shared term of the counts'
+       next-state cones used where the clear folds into it.
+     - ``make eco-spares`` and its fault; ``make eco-cones``; equivalence
+       of the routed netlist with the patched RTL
+     - fixed; the clear folds into each count's hold term, its inverse and
+       its reset, which every term of bits 7 to 1 holds, so each count takes
+       eight gates and the edit 24 from six groups within 12 um; the cone
+       check and both equivalence checks pass (run 35)
+   * - R25
+     - high
+     - With ``layers`` holding V5 to M9 the round fails on nets that it must
+       change: bit 0 of the ID has M6 wire and two VIA56, and ``push`` and a
+       reset net have M6 too. The router's incremental round rips up every
+       net whose pins change and moves neighbours.
+     - ``layers`` holds V7 to M9. Keeping M6 and up is a goal: changed nets
+       keep their wiring and gain stubs, other nets keep theirs, and the
+       changed nets are routed alone beside the held wiring. Once a round
+       meets it, ``layers`` holds V5 to M9.
+     - the mask comparison of 1.5 with 1.4 (``make eco-layers``) and the
+       frozen check
+     - fixed; the incremental round changed M6, V6 and M7, and the round
+       that routes only the new connections in a session of its own, with
+       every other wire held, left V5 to M9 as they were; ``layers`` holds
+       V5 to M9 in both configurations (run 35)
+   * - R26
+     - medium
+     - The read address is loaded from the last header's address field and
+       steps with every push, in the report and DONE states too. After an
+       APPLY with address 0 a report's third word is queued with the address
+       at 0x02, so a decode of address and push alone clears the counts with
+       no READ. Nor has the netlist a bare increment net for bit 0, and a
+       multiplexer that chose the increment in a reset cycle would override
+       the reset.
+     - The clear is a push while the send state is SEND_RESPONSE and the
+       read address is 0x02, with reset low, and reset wins over it.
+     - bench run ``dropped`` of release 1.5; equivalence with the RTL, in
+       which reset wins
+     - fixed; ``dropped`` passes on the patched RTL and fails on 1.4's; the
+       decode is release 1.4's own net for a response word at 0x02, and bit
+       0 flips on the clear with reset in its term (run 35)
+   * - R27
+     - low
+     - The fallback that made the whole clear a cycle ahead in a spare flop
+       needs ``pkt_out_ready`` in its D, which reopens the port path that
+       1.3 took out.
+     - Only the state and address part is made a cycle ahead, ANDed with the
+       live ``push``.
+     - the port paths at 625 ps, and equivalence, if the fallback is used
+     - not needed; the clear met 625 ps without the fallback, so no spare
+       flop is used and no port path changed (run 35)
 
 Release 1.4 notes
 -----------------

@@ -383,7 +383,8 @@ items:
        register under a gate uses the hold multiplexer
 
 ``layers`` holds V7, M8, V8 and M9, which carry only the supply mesh and its
-vias. ``netlist`` and ``logic`` are not kept, because the round changes
+vias, and V5 to M7 as well where the round routes its new wires on M5 and
+below, as release 1.5 does. ``netlist`` and ``logic`` are not kept, because the round changes
 connections and function on purpose, and the equivalence checks prove the
 routed netlist against the synthesis of the patched RTL and against the RTL.
 Goals hold ``cells_added``, ``cells_removed``, ``cells_resized`` and
@@ -461,6 +462,73 @@ ECOs (ECO guide). For integration it changes the following:
   delay cells after the port's buffer. On the layout of 1.4 it met the
   margin without one (MENDON-HHC runs, run 32), so the tree starts at the
   port's buffer as before.
+
+Release 1.5
+-----------
+
+Release 1.5 (closure record of release 1.5) is release 1.4 with COUNTS
+cleared on a read and the ID at version 3 (interface specification,
+Registers), made in metal alone on 1.4's routed database. For integration it
+changes the following:
+
+* Cells, placement, pins, the clock tree, the supply grid and the masks from
+  V5 up are those of 1.4. Only M1 to M5 and V1 to V4 differ. The LEF equals
+  1.4's, and the Liberty views are written by the same rules.
+* The levels, the clock, the modes, the port budgets and the power goals are
+  those of 1.4.
+* 24 of the 924 spare cells are used, and 900 are left, 196 of the logic
+  gates in the 22 groups within 35 um of control's counters.
+
+The ECO itself is an edit list of 119 pin connections
+(``eco/counts_clear/edits.txt``, written by ``eco/counts_clear/edits.py``),
+which names 1.4's instances and nets. Each count gets a clear of its own,
+made of eight spare gates, so that no gate of the clear drives far:
+
+====================== ======================================================
+Net                    Function
+====================== ======================================================
+``counts_X_clear``     push and a READ response word at 0x02, from 1.4's
+                       decode net ``_055205_`` and the inverse of push
+``counts_X_hold``      the count's hold term and not the clear
+``counts_X_step``      the inverse of the hold term and not the clear
+``counts_X_run``       not reset and not the clear
+``counts_X_flip``      the clear, bit 0 and not reset
+``counts_X_next``      bit 0's next state of 1.4 exclusive-or the flip
+====================== ======================================================
+
+Every term of bits 7 to 1 of a count's next state holds the hold term, its
+inverse or the reset, so moving those pins to the three new nets clears bits
+7 to 1. Bit 0 then gives the cycle's increment, because 1.4's next state of
+bit 0 is bit 0 exclusive-or the increment. The spares used are these:
+
+====== ============== ========== ====== ========================================
+Group  Centre (um)    Away (um)  Vt     Cells used
+====== ============== ========== ====== ========================================
+008    166.7, 12.2    11.3       SLVT   refused: clear, hold, step, clear_n
+009    176.5, 12.0    10.7       SLVT   malformed: clear, hold, step, clear_n
+012    206.4, 12.1    11.3       SLVT   dropped: run, high_n, flip, next
+025    166.5, 32.1    7.3        LVT    refused: run, high_n, flip, next
+026    176.3, 32.3    6.1        LVT    malformed: run, high_n, flip, next
+028    196.5, 32.1    5.9        SLVT   dropped: clear, hold, step, clear_n
+====== ============== ========== ====== ========================================
+
+"Away" is the distance from the group's centre to the box of the 24 count
+registers. The groups of the clear's late inputs are SLVT. The ID's bit 0
+moves from ``g_bit[0].u_low`` to ``g_bit[0].u_high``, and the low tie takes
+the high tie's unloaded net.
+
+The edit changes 53 nets, 24 new and 29 of 1.4 (``make eco-spares`` lists
+them). The router's incremental round rips up every net whose pins change and
+moves neighbours, which changed M6, V6 and M7. The round of 1.5 routes the
+new connections in a session of its own, in which every other wire in a
+window around the edit is a blockage and new wires stay on M2 to M5. A
+changed net of 1.4 that has no wire above M5 is routed again whole. The four
+that have (``_022189_``, the ID's bit 0, ``_055205_``, the inverse of push
+``_066260_`` and the reset net ``net2271``) keep their wires, lose those that
+touched a pin that they left, up to M5, and join each pin that they gained
+to their nearest old pin. The new wires are then spliced into the edited
+DEF. The comparison of the two layouts, layer by layer, is in the closure
+record, and ``make eco-layers`` fails if a layer from V5 up differs.
 
 Caveats
 -------

@@ -18,9 +18,11 @@ specification. This document fixes the arithmetic and
 the timing rules that verification needs, and the plan for the floorplan,
 clock and power.
 
-This is release 1.4. Its function is that of release 1.1, which added the DONE
-packet to tell the modem that a handover has ended, with a STATUS bit and ID
-version 2 to go with it. Release 1.2 is a new implementation at the same clock,
+This is release 1.5, in which a read of COUNTS clears the three counts and
+the ID gives version 3 (interface specification, Registers). Release 1.5 is
+made in metal alone on the layout of release 1.4, whose function is that of
+release 1.1, which added the DONE packet to tell the modem that a handover has
+ended, with a STATUS bit and ID version 2 to go with it. Release 1.2 is a new implementation at the same clock,
 outline and pins that gates the macros' clocks and the registers that hold in
 most cycles, to draw at most 100 mW in the sign-off workload. Release 1.3 adds
 the 1.6 GHz grade with the function, outline, pin order and power grid of 1.2:
@@ -30,7 +32,7 @@ take ``rst_n`` directly (Packets to the modem, Reset and fill). Release 1.4 is
 a new layout of 1.3's function that holds spare cells, an ID version set in
 metal and scan chains ordered by clock gate, so that later fixes can be made
 in metal alone (Scan, Spare cells). Release 1.0 has no DONE packet. The
-datapath is the same in all five releases.
+datapath is the same in all six releases.
 
 Samples and slots
 -----------------
@@ -323,7 +325,8 @@ however long the modem holds ``pkt_out_ready`` low (design review, R11).
 STATUS bit 3 is high over the same interval, from the cycle after the pulse. A
 report likewise keeps its place in the report FIFO until its last word has
 been loaded into the output register, as in 1.2. The ID register gives
-version 2. From release 1.4 its version field (bits 15:8) is set by eight
+version 2 in releases 1.1 to 1.4 and version 3 in release 1.5. From release
+1.4 its version field (bits 15:8) is set by eight
 pairs of tie cells, a tie high and a tie low for each bit, with the bit's net
 joined to one of the two, so that a change in metal alone can set any
 version (integration notes, ECO guide).

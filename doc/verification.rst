@@ -192,6 +192,115 @@ lock in a copy of control. The refused and gaps_lock sequences then gave 28 of
 34 and 7 of 14 differing reads, and the ports differed. The mutant stays listed
 as a survivor, and the bar of 14 of 20 allows for it.
 
+Release 1.5
+-----------
+
+Release 1.5 makes a read of COUNTS clear the three counts, and the ID gives
+version 3 (interface specification, Registers). Its RTL, model, testbench and
+cases are a patch in ``eco/counts_clear.patch`` that make applies to a copy of
+the project, so the locked bench and cases of the base stay as they are. The
+testbench itself is unchanged. The model gives every count a value per read
+window: at the edge at which the COUNTS word of a READ response is queued,
+each count takes that cycle's increment (none when saturated), and the
+dropped count takes only the drops since the last read that cleared it. A
+malformed READ clears nothing, and reset clears as before. The model's unit
+tests (``make eco-model``) hold the rule, and each new test
+failed on the model of 1.4.
+
+The ten cases were generated again by the patched model. Only the read
+responses of ``packets`` and ``reset`` changed, which read the ID or COUNTS.
+Two cases are new, since sign-off allows twelve runs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 56 30
+
+   * - Case
+     - Content
+     - Counts sent, read
+   * - ``counts``
+     - reads without COUNTS and four malformed READs, none of which clears;
+       events in the words just ahead of a READ, which its value holds; a
+       READ of COUNTS while ``pkt_out_ready`` is held low, three malformed
+       packets behind it and a second READ that must give 3 (R23), once with
+       COUNTS as the third word of the response; a reset between reads; after
+       a second reset, the READ exit case of ``make read-hold``, a READ that
+       the queue cannot take whole with a WRITE to its last register right
+       behind it
+     - malformed 22, refused 11; read 20 and 10, the rest lost to the reset
+   * - ``dropped``
+     - an APPLY with address 0 and a HANDOVER with address 2, so that report
+       and DONE words are queued while the read address steps through 0x02,
+       then two READs of COUNTS with counts that are not zero (R26); two
+       dropped reports, with the READ one cycle after the last one in which
+       the model lets the second drop fall; after a reset, counts driven past
+       255 and read at once, and read again after saturation
+     - malformed 821, refused 773, dropped 2; read 775, 772 and 2, the rest
+       lost to saturation
+
+The generator checks every case's tally: the events sent equal the counts
+read, plus those lost to a reset or to saturation. This check failed on a
+model that never clears. The model cannot place some events, so these are
+left to the equivalence checks and to the cone check of the layout:
+
+* a reset at the edge at which a COUNTS word is queued, since the model takes
+  no READ within 40 cycles of a reset;
+* a drop in the very cycle of the clear, since a report's drop is only known
+  within a window of 280 slots;
+* a dropped count of 255, which needs about 260 dropped reports.
+
+The release is checked in these ways, and the closure record gives the
+results:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 48
+
+   * - Check
+     - Target
+     - Passes when
+   * - the twelve runs on the patched RTL and on the synthesized and routed
+       netlists, at both levels
+     - sign-off, ``make eco-bench``
+     - every run passes; the packets and reset runs read ID version 3
+   * - the same runs on the RTL of 1.4
+     - by hand, in the run record
+     - ``counts``, ``dropped``, ``packets`` and ``reset`` fail
+   * - the READ exit mutant that survived 1.3 and 1.4
+     - ``make eco-read-exit-fault``
+     - the ``counts`` run passes on the patched RTL and fails on the mutant
+   * - equivalence of the routed netlist with the patched RTL
+     - sign-off, ``make eco-equiv``
+     - the proof holds, reset winning over the clear included
+   * - next state of the three counts
+     - ``make eco-cones``, ``make eco-cones-fault``
+     - for every input row of each count's cone, cut at push, the decode of
+       a response word at 0x02 and the reset register, bits 7 to 1 are 0 and
+       bit 0 the increment when the clear is true, and the cone of 1.4
+       otherwise; the fault leaves one pin of the edit list out, and bit 2 of
+       the malformed count must then fail
+   * - spares against the budget
+     - ``make eco-spares``, ``make eco-spares-fault``
+     - at most 64 spare logic gates, from groups within 35 um of the count
+       registers, and the ``nets_rerouted`` goal equal to the nets that the
+       edit list changes; the fault asks for a budget of 16
+   * - masks from V5 up
+     - ``make eco-layers``, ``make eco-layers-fault``
+     - no wire or via of V5 to M9 differs from 1.4's; the fault moves one M6
+       wire by a track
+   * - frozen cells, placement, clock tree and layers
+     - sign-off ``frozen`` and goals
+     - no cell added, removed, resized or moved, and V5 to M9 unchanged
+   * - abstract
+     - ``make eco-checks``
+     - the LEF holds 1.4's outline, pins and obstructions
+
+The own checks of release 1.4 run on the layout of 1.5 with their faults as
+before: floorplan (on the routed DEF, whose utilization is judged at
+placement only), the four-state reset check, scan shift through all 16
+chains, SLVT share, spare reach, clock skew and the enable and broadcast
+report.
+
 Release 1.1
 -----------
 

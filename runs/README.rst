@@ -63,4 +63,7 @@ Run  Commit   Stage      WNS (ps)   TNS (ps)  Hold   Overflow  DRC  Area (um2)  
 34   90eabbb  sign-off   +10.0      0         +12.3  0         0    12,017      run34_release_1_4.rst (1.2)
 34   90eabbb  sign-off   +10.7      0         +6.8   0         0    11,740      run34_release_1_4.rst (1.1)
 34   90eabbb  sign-off   +10.7      0         +6.8   0         0    11,725      run34_release_1_4.rst (1.0)
+35   c80e346  sign-off   +9.3       0         +7.6   0         0    12,231      run35_eco_1_5.rst (1.5, 625 ps)
+35   c80e346  sign-off   +78.3      0         +7.6   0         0    12,231      run35_eco_1_5.rst (1.5, 694 ps)
+36   3128a35  CI         +5.6       0         +7.5   0         0    n/a         run36_ci_1_5.rst (1.4 and 1.5, 625 ps)
 ===  =======  =========  =========  ========  =====  ========  ===  ==========  ===================================

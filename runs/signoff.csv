@@ -29,6 +29,36 @@ mendon_1600,setup_slack_ns,0.009396
 mendon_1600,synth_cells,70802
 mendon_1600,timed_endpoints,73224
 mendon_1600,wire_length_um,366324
+mendon_1600_counts_clear,bench_latency_cycles,25
+mendon_1600_counts_clear,bench_samples_per_enable,1
+mendon_1600_counts_clear,bench_samples_per_estimate,4096
+mendon_1600_counts_clear,cell_area_um2,12230.9
+mendon_1600_counts_clear,core_area_um2,36390.1
+mendon_1600_counts_clear,die_area_um2,38139
+mendon_1600_counts_clear,excepted_endpoints,0
+mendon_1600_counts_clear,exceptions,1
+mendon_1600_counts_clear,hold_slack_ns,0.00761
+mendon_1600_counts_clear,period_ns,0.625
+mendon_1600_counts_clear,power_mw,100.276
+mendon_1600_counts_clear,setup_slack_ns,0.009342
+mendon_1600_counts_clear,synth_cells,70125
+mendon_1600_counts_clear,timed_endpoints,73224
+mendon_1600_counts_clear,wire_length_um,367012
+mendon_counts_clear,bench_latency_cycles,25
+mendon_counts_clear,bench_samples_per_enable,1
+mendon_counts_clear,bench_samples_per_estimate,4096
+mendon_counts_clear,cell_area_um2,12230.9
+mendon_counts_clear,core_area_um2,36390.1
+mendon_counts_clear,die_area_um2,38139
+mendon_counts_clear,excepted_endpoints,0
+mendon_counts_clear,exceptions,1
+mendon_counts_clear,hold_slack_ns,0.00761
+mendon_counts_clear,period_ns,0.694
+mendon_counts_clear,power_mw,95.5232
+mendon_counts_clear,setup_slack_ns,0.078342
+mendon_counts_clear,synth_cells,70125
+mendon_counts_clear,timed_endpoints,73224
+mendon_counts_clear,wire_length_um,367012
 mendon_done_packet,bench_latency_cycles,25
 mendon_done_packet,bench_samples_per_enable,1
 mendon_done_packet,bench_samples_per_estimate,4096

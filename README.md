@@ -11,32 +11,34 @@ It is one flat ASAP7 block, closed at 1.6 GHz (625 ps) at SS, 0.63 V, 100 C,
 and signed off on one layout at two speed grades: the level `mendon_1600` at
 625 ps and the level `mendon` at 1.44 GHz (694 ps). From release 1.4 the
 layout is a base for metal-only ECOs, with spare cells, a revision ID set in
-metal and scan chains ordered by clock gate.
+metal and scan chains ordered by clock gate. Release 1.5, the first such ECO,
+clears COUNTS on a read.
 
 <img src="runs/run32_final_small.png" width="480" alt="routed layout">
 
-*Routed layout of release 1.4 (run 32): beam A's macros north-west, beam B's
-north-east, the correlator's lag cells between and around them, the
-beamformer and control along the south edge. The spare groups are shown in
-the [closure record](runs/run32_closure_1_4.rst).*
+*Routed layout of release 1.4 (run 32), whose cells and masks from V5 up
+release 1.5 keeps: beam A's macros north-west, beam B's north-east, the
+correlator's lag cells between and around them, the beamformer and control
+along the south edge. The ECO region of 1.5 is pictured in the
+[closure record](runs/run35_eco_1_5.rst).*
 
-**Status: the main line is release 1.4, signed off at both speed grades on
-one layout, with the spares, the revision ID and every target of 1.0.** The
-whole sign-off gives SIGNOFF PASS for `mendon_1600` at 625 ps (100.3 mW
-against at most 106) and for `mendon` at 694 ps (95.5 mW against at most
-100) with the record written (run 32, layout of commit 492bbd2), and the
-release sign-off of both levels with nothing open gives SIGNOFF PASS on the
-release commit 3b42d39 from a clean checkout, with every figure equal
-(run 34). The figures of release 1.4 below come from run 32 and are
-repeated by run 34. Releases 1.0 to 1.3 stay signed off as released, and
-`make releases` rebuilt and signed off each from its release commit with its
-recorded figures (run 34).
+**Status: the main line is release 1.5, COUNTS cleared on read, a metal-only
+ECO on release 1.4, signed off at both speed grades with no cell added,
+removed, moved or resized and every mask from V5 up unchanged.** The whole
+sign-off gives SIGNOFF PASS for `mendon_1600_counts_clear` at 625 ps
+(100.3 mW against at most 106) and for `mendon_counts_clear` at 694 ps
+(95.5 mW against at most 100) with the record written (run 35, layout of
+commit c80e346). Release 1.4 stays the base of the main line and signed off
+at both grades (runs 32 and 34), and releases 1.0 to 1.3 stay signed off as
+released (run 34). The release sign-off of both levels of 1.4 and 1.5 with
+nothing open, from a clean checkout of the release commit, is run 37.
 
 ## Releases
 
 | Version | Release commit | Rebuild and sign-off | Status | Runs |
 |---|---|---|---|---|
-| 1.4, ECO-ready base (main line) | 3b42d39 | `make signoff` | signed off at both grades | 30, 31, 32, 33, 34 |
+| 1.5, COUNTS cleared on read (metal-only ECO on 1.4, main line) | named in run 37 | `make signoff` | signed off at both grades (run 35) | 35, 36, 37 |
+| 1.4, ECO-ready base (base of the main line) | 3b42d39 | `make signoff` | signed off at both grades | 30, 31, 32, 33, 34, 37 |
 | 1.3, 1.6 GHz grade | e3341e0 | `make release-1.3` | signed off at both grades | 26, 27, 28, 29, 34 |
 | 1.2, power recovery | b78e540 | `make release-1.2` | signed off | 21, 22, 24, 25, 29, 34 |
 | 1.1, DONE packet (ECO on 1.0) | 306079e | `make release-1.1` | signed off | 15, 16, 18, 19, 24, 29, 34 |
@@ -48,141 +50,99 @@ out the release commit there and run that commit's own sign-off target
 (`make signoff-1.3` of 1.3, `make signoff-1.2` of 1.2, `make eco-signoff` of
 1.1, `make signoff` of 1.0) in it, with its own configuration, record and
 checks. `make releases` runs all four, and `make signoff` signs off the main
-line alone. The sections of releases 1.0 to 1.3, with their targets, figures,
+line alone, release 1.4's base and release 1.5 at both levels. The sections
+of releases 1.0 to 1.4, with their targets, figures,
 runs and open items, are in the [release notes](doc/release_notes.md).
 
-## Release 1.4
+## Release 1.5
 
-Release 1.4 is a new base layout of release 1.3's function at both speed
-grades, with 1.3's levels, clock, modes, limits, outline, pins, macro
-placement and power grid, so that later fixes can be made in metal alone
-(integration notes, ECO guide). It holds 77 spare groups of twelve cells
-(two NAND2, two NOR2, two inverters, AOI22, OAI22, XOR2, BUFx4, a scan flop
-and a tie; drive 1 and more; 39 groups LVT and 38 SLVT) on a 20 um grid,
-twice as dense behind the packet pins. The ID register's version field comes
-from eight tie pairs behind a wrapper (`rtl/revision_id.sv`, with the tie
-cells' simulation model in `rtl/models/`), still reading version 2. The
-chains are stitched by clock gate and reordered by tree leaf after the tree,
-with four or five spare flops each, and the HB cells are freed for hold
-repair alone. The stages read the SDC again on their own wires, so that the
-port budgets count from the register that sign-off takes as the mean
-(run 31). The bench is the locked one of release 1.1.
+Release 1.5 makes a read of COUNTS clear the three counts, each count taking
+the increment of the cycle in which the COUNTS word is queued, and the ID
+gives version 3 (interface specification, Registers). It is a metal-only ECO
+on release 1.4's routed database: 24 spare gates from six groups within
+12 um of the count registers, one moved tie connection and 119 pin
+connections in all (integration notes, ECO guide). No cell is added,
+removed, moved or resized. The new wires stay on M2 to M5 beside the held
+wiring of 1.4, so every mask from V5 up is 1.4's. The RTL, model, bench and
+cases of 1.5 are the patch `eco/counts_clear.patch`, which make applies to a
+copy, so the locked bench and cases of the base stay as they are.
 
-| Target | Limit or goal | `mendon_1600` (625 ps) | `mendon` (694 ps) | Run |
+| Target | Limit or goal | `mendon_1600_counts_clear` (625 ps) | `mendon_counts_clear` (694 ps) | Run |
 |---|---|---|---|---|
-| Setup at SS with 5% OCV, func | >= 0 | +9.4 ps | +78.4 ps | 32 |
-| Scan shift at SS, 5 ns | >= 0 | +3,550 ps | +3,550 ps | 32 |
-| Hold at FF, both modes | >= 0 | +7.6 ps | +7.6 ps | 32 |
-| Port budgets in ps, uncertainty 21 and 8 ps | as the specification | sdc and slack pass; worst port path +10.7 ps (`pkt_in_data`, flow) | sdc and slack pass | 32 |
-| Clock skew over every sink with the macros and spare flops | 60 ps | 18.7 ps (SS), 21.0 ps (FF), own script | same layout | 32 |
-| Port registers against the mean arrival | 30 ps | 9.5 ps, own script; sign-off 9.5 ps | same layout | 32 |
-| Enable and broadcast, not pipelined | met | +19.4 ps (group, from `rst_n`), +69.7 ps from the clones, +163.2 ps broadcast (flow) | +88.4, +138.7, +232.2 ps (flow) | 32 |
-| SLVT share | at most 35% of cells | 29.9% (1.3: 31.8%), own script | same netlist | 32 |
-| Static IR drop per rail | 3% | 0.49% | 0.45% | 32 |
-| Latency, samples per enable, per estimate | 28, 1.0, 4,096 | 25, 1.0, 4,096 | 25, 1.0, 4,096 | 32 |
-| Utilization, floorplan check on the placed design | 63% +- 1 | 63.7%, 0.30 points of it spares | same layout | 32 |
-| Die area, outline and pin order, LEF against 1.3 | 38,100 to 38,180 um2, 1.3's pins | 38,139 um2; floorplan, view and LEF checks pass | same layout | 32 |
-| Power at SS, whole workload run | 106 mW; 100 mW | 100.3 mW | 95.5 mW | 32 |
-| Bench on RTL and both netlists (locked bench of 1.1) | 10 runs | 10 of 10 | 10 of 10 | 32 |
-| Mutants caught | 85%, 70% (control) | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | 32 |
-| Line and branch coverage | 90% | 100%, 99.7% (388 of 389) | same | 32 |
-| Equivalence of the routed netlist, the ID reading 2 | proved | pass (sign-off and own check) | pass | 32 |
-| Size | at most 140,000 cells | 70,802 synthesized | same | 32 |
-| Spare groups and reach | about 80, every register within 20 um | 77 groups (924 cells, 107.8 um2, 39 LVT, 38 SLVT), worst 16.7 um; fails without group 63 | same layout | 32 |
-| Cell area after routing, spares aside | at most 12,286 um2 | 12,123.1 um2, and 107.8 um2 of spares | same layout | 32 |
-| HB cells on scan paths | under a quarter of 1.3's 2,618 | 170 (1.3: 2,626 by the same script, run 30) | same layout | 30, 32 |
-| Scan shift through 16 chains with the spare flops | passes | 16 chains of 879 and 880, 4 or 5 spare flops each | same layout | 32 |
+| Setup at SS with 5% OCV, func | >= 0 | +9.3 ps (1.4: +9.4 ps) | +78.3 ps (1.4: +78.4 ps) | 35 |
+| Setup of the new logic at SS, func (flow) | >= 0 | +13.9 ps, read address to `dropped_count[6]` | +82.9 ps | 35 |
+| Scan shift at SS, 5 ns | >= 0 | +3,549 ps | +3,549 ps | 35 |
+| Hold at FF, both modes | >= 0 | +7.6 ps, a spare flop's scan link as in 1.4 | +7.6 ps | 35 |
+| Cells added, removed, resized, moved | 0 each | 0, 0, 0, 0 | 0, 0, 0, 0 | 35 |
+| Frozen ports, pins, pin order, outline, placement, base layers, clock tree | unchanged | unchanged | unchanged | 35 |
+| Nets rerouted | at most the 53 that the edit changes | 52 | 52 | 35 |
+| Masks from V5 up (frozen `layers`) | 1.4's (goal; V7 to M9 required) | V5 to M9 unchanged; M1 to M5 and V1 to V4 differ | same layout | 35 |
+| Spare logic gates | at most 64, within 35 um of the counters | 24 from 6 groups within 12 um (8 LVT, 16 SLVT) | same layout | 35 |
+| Bench on the patched RTL and both netlists | 12 runs | 12 of 12 | 12 of 12 | 35 |
+| READ exit mutant of 1.3 and 1.4 | caught in the 1.5 bench | `counts` fails on it | same bench | 35 |
+| Mutants caught | 85%, 70% (control) | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 35 |
+| Line and branch coverage | 90% | 100%, 99.7% (389 of 390) | same | 35 |
+| Equivalence of the routed netlist with the patched RTL, ID reading 3 | proved | pass (sign-off and own check) | pass | 35 |
+| Power at SS, whole workload run | 106 mW; 100 mW | 100.3 mW (+0.002 mW on 1.4) | 95.5 mW (+0.002 mW) | 35 |
+| Static IR drop per rail | 3% | 0.49% | 0.45% | 35 |
+| Clock skew, port registers against the mean | 60 ps, 30 ps | 18.7 and 21.0 ps (SS, FF), 9.5 ps, own script | same layout | 35 |
+| Enable and broadcast, not pipelined | met | +13.9 ps (group, at the dropped count), +63.4 ps from the clones, +163.2 ps broadcast (flow) | +82.9, +132.4, +232.2 ps (flow) | 35 |
+| SLVT share | at most 35% of cells | 29.9%, own script | same netlist | 35 |
+| Latency, samples per enable, per estimate | 28, 1.0, 4,096 | 25, 1.0, 4,096 | 25, 1.0, 4,096 | 35 |
+| Die area, pins, LEF | 1.4's | 38,139 um2; LEF holds 1.4's outline, pins and obstructions | same layout | 35 |
+| Size | at most 140,000 cells | 70,125 synthesized from the patched RTL | same | 35 |
 
-Power by class at SS over the whole workload run, from sign-off at each
-level's period, against release 1.3's sign-off (run 27):
-
-| Class | 1.3 at 1.44 GHz | 1.4 at 1.44 GHz | 1.3 at 1.6 GHz | 1.4 at 1.6 GHz |
-|---|---|---|---|---|
-| Macros, fixed 3 mW each | 48.00 | 48.00 | 48.00 | 48.00 |
-| Macros, from Liberty | 5.68 | 5.68 | 6.07 | 6.07 |
-| Flip-flops | 16.84 | 16.76 | 18.66 | 18.57 |
-| Clock tree and gates | 7.90 | 8.54 | 8.76 | 9.46 |
-| Combinational | 16.70 | 16.54 | 18.33 | 18.17 |
-| Total | 95.13 | 95.52 | 99.82 | 100.27 |
-
-The estimate on synthesized netlists (`make power-estimate`) is no longer a
-target of the main line. It budgeted the RTL changes of 1.2 and 1.3 before
-their layouts, whereas the power of 1.4 moved in the layout, which those
-netlists do not show, and later releases change metal alone. Release 1.3's
-commit still holds it.
-
-Hold-buffer cells of the final netlist by the pins that they finally feed,
-and scan links by the clock branches of their two flops (runs 30 and 32):
-
-| | 1.3 | 1.4 |
-|---|---|---|
-| HB cells, all | 4,185 | 1,215 |
-| on scan inputs, the scan enable's tree or both | 2,626 | 170 |
-| put in or sized by setup repair, not logged as hold buffers | 1,359 | 0 |
-| scan links within one tree leaf | 7,522 | 13,135 |
-| scan links across clock gates | 4,364 | 211 |
-| HB cells on scan links | 2,011 | 155 |
-
-The closure record (run 32) gives the worst paths, the port paths, the
-enable and broadcast slack, the tree, the spares' places and the layout with
-the spare groups marked; run 31 gives the trials and the first layout, and
-run 30 the accounting of 1.3's hold buffers.
-
+The closure record (run 35) gives the spares used and left, the nets
+changed, the masks that differ, the new logic's worst paths, the power by
+class against 1.4, the rounds that led to the held-wiring route and a
+picture of the ECO region. Release 1.4's section, with its figures, is in
+the [release notes](doc/release_notes.md).
 
 ## What is closed and what is open
 
-### Release 1.4
+### Release 1.5
 
-Closed: the plan's documents first (integration notes with the ECO guide,
-specification, microarchitecture, design review R19 to R22 with their runs,
-verification plan), the accounting of every HB cell of 1.3 by final load and
-step, which explains the 1,359 unlogged cells (run 30), the revision ID
-behind its wrapper with the ties' model beside the RTL, the spare groups
-with their reach check and its fault, the chains stitched by gate and
-reordered by leaf with the spare flops in them, the scan enable's root
-repair in the flow (it put in no cell on this layout, see below), HB cells
-for hold repair alone, the SDC read again on each stage's wires (run 31),
-the second repair of the legal placement, the whole sign-off of both levels
-with the record written (run 32), the own checks on the layout (floorplan,
-grade files, four-state reset, scan shift of 16 chains, equivalence, SLVT
-share, clock skew, enable and broadcast, port paths, the done pulse trace,
-the READ hold test, spare reach, hold-buffer table and scan links) with the
-fault targets of those that have one, the views with the LEF equal to 1.3's
-in outline and pins, `.ci/run` from fresh clones of e0d9fa2 and of the
-release commit with an empty HOME (run 33), the release sign-off of both
-levels with nothing open from a clean checkout of the release commit
-3b42d39, with views byte for byte equal to the committed ones (run 34,
-manifest in `runs/run34_manifest.txt`), and `make releases` from a clean
-checkout, which rebuilt and signed off 1.3, 1.2, 1.1 and 1.0 from their
-release commits with the figures of their records and their views equal to
-their manifests but for the dated GDS (run 34).
+Closed: the specification first (interface specification with the COUNTS
+rule and its conflict cases, integration notes with the ECO of 1.5,
+verification plan, design review R23 to R27 with their runs); the patch of
+RTL, model and cases, with two new runs (`counts`, `dropped`) that fail on
+1.4's RTL; the READ exit mutant caught by the 1.5 bench; the change sized on
+1.4's netlist and made from 24 spare gates against the budget of 64, with
+its cone check, budget check and their faults; the ECO as scripted stages on
+1.4's database, routed beside 1.4's held wiring, with every mask from V5 up
+unchanged (the third of three rounds, run 35) and its mask check and fault;
+the whole sign-off of both levels with the record written (run 35); the own
+checks on the ECO's layout (floorplan on the routed DEF, four-state reset,
+scan shift, SLVT share, spare reach, skew and port registers, enable and
+broadcast, equivalence, LEF); the HB cells on scan paths checked against
+their target with a fault in CI, and the power estimate taken off the main
+line; `.ci/run` from a fresh clone with the ECO's steps (run 36).
 
 Open:
 
-* The mutant `u_control.push` stuck at 1 in the parser's READ exit survives
-  the locked bench in sign-off; the project's own test `make read-hold`
-  catches it, as in 1.3.
-* Bit 3 of the dump window's counter stuck at 1 still survives, at a cost
-  in power only, and the bench still passes a dump window two to five cycles
-  short, which only the correlator's assertion catches (`make
-  dump-window-fault`), as in 1.2.
-* One branch of 387 is not reached (the implicit else of the shadow
-  registers' block), so branch coverage is 99.7%.
-* The scan enable met its hold margin at FF without a delay cell (+38.7 ps
-  at the tree stage), so the root delay of the plan is in the flow but put
-  in no cell on this layout.
-* The scan links are a report without a fault target of its own. It stops
-  on a missing or unreadable input, which was seen only in trials outside
-  the repository, not in a committed test.
-* The plan's counts of 1.3's scan links (7,222 within a leaf, 4,176 across
-  gates) differ from the project's tracing (7,522 and 4,364, run 30).
-* The view check's port timing tolerance is 5% of the period, 31.2 ps at
-  625 ps, and `scan_en` differs from sign-off by 28.3 ps there (1.3:
-  25.3 ps), so a later layout can fail this item with correct views.
-* The macros have typical-only timing views and no power figure beyond the
-  specification's 3 mW, DRC ran on 81 of 405 windows in each run, and the
-  merged GDS carries its write dates, as in the earlier releases (release
-  notes).
+* No mutant that clears at the load instead of the push (R23's fault) was
+  planted, and on 1.4's RTL the merged `counts` run stops on its first ten
+  errors before the R23 sequence; that sequence alone failed on 1.4's RTL
+  before the cases were merged (run 35).
+* The model cannot place a reset at the clearing edge, a drop in the
+  clearing cycle or a dropped count of 255; the equivalence checks and the
+  cone check cover those input rows.
+* The RTL comparison of sign-off rests on random cycles for 2,063 of 43,290
+  compare points, as in 1.4; equivalence with the synthesized netlist is
+  proved for all 14,052 registers.
+* Bit 3 of the dump window's counter stuck at 1 still survives (power only),
+  and one branch of 390 is not reached (the shadow registers' implicit
+  else), as in 1.4.
+* The scan links are a report without a fault target of its own.
+* The view check's port timing tolerance is 5% of the period, and `scan_en`
+  differs from sign-off by 29.4 ps of 31.2 ps at 625 ps (1.4: 28.3 ps), so a
+  later layout can fail this item with correct views.
+* The macros have typical-only timing views, DRC ran on 81 of 405 windows in
+  each run, and the merged GDS carries its write dates, as in the earlier
+  releases (release notes).
+* For about six minutes two whole sign-offs of an earlier layout of 1.5 ran
+  side by side; both were stopped, and neither gave a figure used here
+  (run 35).
 
 ## Using it
 
@@ -206,24 +166,30 @@ netlist equal to the RTL, builds the views and holds the committed ones equal
 to them at both levels, and runs the own checks with their fault targets,
 the done pulse trace, the READ hold test, the spare reach and its fault, the
 hold-buffer table with its limit on scan paths and its fault, and the scan
-links among them. Its steps run in three pinned lanes side by side, and
-`build/ci_times.txt` gives the time of each.
-`.ci/run` from a fresh clone of commit e0d9fa2, which holds this layout's
-flow and views, with an empty HOME, passed all 48 steps, `make ci` in 476 s
-on 8 cores (run 33).
+links among them. For release 1.5 it builds the ECO through routing on the
+layout of 1.4, proves its netlist equal to the patched RTL, runs the sign-off
+of the lock, the design description and the bench of 1.5 at both levels and
+the patched model's tests, and runs the ECO's own checks (the cones of the
+counts, the spares against their budget, the masks from V5 up and the READ
+exit mutant) with their faults. Its steps run in three pinned lanes side by
+side, and `build/ci_times.txt` gives the time of each.
+`.ci/run` from a fresh clone of commit 3128a35, which holds this layout's
+flow, with an empty HOME, passed all 62 steps, `make ci` in 603 s (run 36);
+the clone of c80e346 before it failed the ECO's equivalence, which
+inherited CI's netlist of the base.
 
-`make signoff` builds release 1.4 from a clean checkout, runs the release
-sign-off of both levels, the own checks, the view and LEF checks and the
-manifest. `make releases` rebuilds and signs off releases 1.3, 1.2, 1.1 and
-1.0 from their release commits. From a clean checkout of the release commit 3b42d39, `make signoff`
-took 2,497 s, and `make releases` took 7,738 s from a clean checkout of the
-main line (run 34).
+`make signoff` builds release 1.4 and then release 1.5 from a clean
+checkout, runs the release sign-off of both levels of each, the own checks,
+the view and LEF checks and the manifests. `make releases` rebuilds and
+signs off releases 1.3, 1.2, 1.1 and 1.0 from their release commits.
 Other targets: `make synth`, `make place`, `make final`, `make views`,
 `make bench`, `make early`, `make checks`, `make check-levels`,
 `make pin-table`, `make scan-table`,
 `make macro-paths`, `make port-paths`, `make failing-endpoints`,
 `make handover-gap-trace`, `make read-hold`, `make spare-reach`,
 `make hold-buffer-table`, `make scan-links`, `make spare-picture`,
+`make eco-bench`, `make eco-checks`, `make eco-layers`, `make eco-spares`,
+`make eco-picture`,
 `make release-1.0`, `make release-1.1`, `make release-1.2`,
 `make release-1.3`.
 
@@ -236,8 +202,9 @@ Other targets: `make synth`, `make place`, `make final`, `make views`,
 | `tests/` | generated stimulus and expected results, own tests, traces and fault scripts |
 | `constraints/` | SDC of the `func` mode at both grades and of the `shift` mode |
 | `flow/` | floorplan, power grid, spare cell, scan and placement scripts and settings |
+| `eco/` | release 1.5: the patch of RTL, model and cases, its design descriptions, the edit list and the ECO's stages |
 | `scripts/` | own checks, reports, tables and pictures, CI lanes |
-| `signoff/` | sign-off configurations of both levels and their locked limits |
-| `views/` | committed hand-off views: abstract LEF, SS and FF Liberty |
+| `signoff/` | sign-off configurations of both levels, of release 1.5 at both levels, and the locked limits |
+| `views/` | committed hand-off views: abstract LEF, SS and FF Liberty; those of 1.5 in `views/counts_clear/` |
 | `runs/` | run table and records |
 | `tools/` | tool-specific make include, synthesis script and notes |
