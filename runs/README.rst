@@ -66,4 +66,8 @@ Run  Commit   Stage      WNS (ps)   TNS (ps)  Hold   Overflow  DRC  Area (um2)  
 35   c80e346  sign-off   +9.3       0         +7.6   0         0    12,231      run35_eco_1_5.rst (1.5, 625 ps)
 35   c80e346  sign-off   +78.3      0         +7.6   0         0    12,231      run35_eco_1_5.rst (1.5, 694 ps)
 36   3128a35  CI         +5.6       0         +7.5   0         0    n/a         run36_ci_1_5.rst (1.4 and 1.5, 625 ps)
+37   9ee4ee6  release    +9.4       0         +7.6   0         0    12,231      run37_release_1_5.rst (1.4, 625 ps)
+37   9ee4ee6  release    +78.4      0         +7.6   0         0    12,231      run37_release_1_5.rst (1.4, 694 ps)
+37   9ee4ee6  release    +9.3       0         +7.6   0         0    12,231      run37_release_1_5.rst (1.5, 625 ps)
+37   9ee4ee6  release    +78.3      0         +7.6   0         0    12,231      run37_release_1_5.rst (1.5, 694 ps)
 ===  =======  =========  =========  ========  =====  ========  ===  ==========  ===================================

@@ -30,14 +30,16 @@ sign-off gives SIGNOFF PASS for `mendon_1600_counts_clear` at 625 ps
 (95.5 mW against at most 100) with the record written (run 35, layout of
 commit c80e346). Release 1.4 stays the base of the main line and signed off
 at both grades (runs 32 and 34), and releases 1.0 to 1.3 stay signed off as
-released (run 34). The release sign-off of both levels of 1.4 and 1.5 with
-nothing open, from a clean checkout of the release commit, is run 37.
+released (run 34). The release sign-off of both levels of 1.4 and of 1.5,
+with nothing open, gives SIGNOFF PASS on the release commit 9ee4ee6 from a
+clean checkout, with every recorded figure equal and the layouts byte for
+byte those of runs 32 and 35 (run 37).
 
 ## Releases
 
 | Version | Release commit | Rebuild and sign-off | Status | Runs |
 |---|---|---|---|---|
-| 1.5, COUNTS cleared on read (metal-only ECO on 1.4, main line) | named in run 37 | `make signoff` | signed off at both grades (run 35) | 35, 36, 37 |
+| 1.5, COUNTS cleared on read (metal-only ECO on 1.4, main line) | 9ee4ee6 | `make signoff` | signed off at both grades | 35, 36, 37 |
 | 1.4, ECO-ready base (base of the main line) | 3b42d39 | `make signoff` | signed off at both grades | 30, 31, 32, 33, 34, 37 |
 | 1.3, 1.6 GHz grade | e3341e0 | `make release-1.3` | signed off at both grades | 26, 27, 28, 29, 34 |
 | 1.2, power recovery | b78e540 | `make release-1.2` | signed off | 21, 22, 24, 25, 29, 34 |
@@ -116,7 +118,9 @@ checks on the ECO's layout (floorplan on the routed DEF, four-state reset,
 scan shift, SLVT share, spare reach, skew and port registers, enable and
 broadcast, equivalence, LEF); the HB cells on scan paths checked against
 their target with a fault in CI, and the power estimate taken off the main
-line; `.ci/run` from a fresh clone with the ECO's steps (run 36).
+line; `.ci/run` from a fresh clone with the ECO's steps (run 36); the
+release sign-off of 1.4 and 1.5 from a clean checkout of the release commit
+9ee4ee6 with nothing open, views equal to the committed ones (run 37).
 
 Open:
 
@@ -140,6 +144,9 @@ Open:
 * The macros have typical-only timing views, DRC ran on 81 of 405 windows in
   each run, and the merged GDS carries its write dates, as in the earlier
   releases (release notes).
+* `make releases` was not repeated from a clean checkout of this release;
+  its rules and the release commits that it builds are unchanged since
+  run 34, where it repeated the figures of releases 1.0 to 1.3.
 * For about six minutes two whole sign-offs of an earlier layout of 1.5 ran
   side by side; both were stopped, and neither gave a figure used here
   (run 35).
@@ -182,6 +189,8 @@ inherited CI's netlist of the base.
 checkout, runs the release sign-off of both levels of each, the own checks,
 the view and LEF checks and the manifests. `make releases` rebuilds and
 signs off releases 1.3, 1.2, 1.1 and 1.0 from their release commits.
+From a clean checkout of the release commit 9ee4ee6, `make signoff` took
+4,952 s (run 37); `make releases` last took 7,738 s (run 34).
 Other targets: `make synth`, `make place`, `make final`, `make views`,
 `make bench`, `make early`, `make checks`, `make check-levels`,
 `make pin-table`, `make scan-table`,
