@@ -34,7 +34,7 @@ ECO_MAKE = $(MAKE) --no-print-directory ECO_SUBMAKE=1 FLOW_OUT=$(ECO_FLOW) FLOW_
            "VIEW_LEVELS=$(ECO_LEVELS)" \
            -o $(ECO_FLOW)/final/final.odb -o $(ECO_FLOW)/final/final.def -o $(ECO_FLOW)/final/final.v
 
-.PHONY: eco-src eco-synth eco-model eco-bench eco-read-exit-fault eco-cones eco-cones-fault eco-spares eco-spares-fault eco-route eco-final \
+.PHONY: eco-src eco-synth eco-model eco-bench eco-read-exit-fault eco-clear-step eco-clear-step-fault eco-cones eco-cones-fault eco-spares eco-spares-fault eco-route eco-final \
         eco-layout eco-views eco-views-commit eco-checks eco-equiv eco-layers eco-layers-fault eco-gate eco-picture \
         eco-signoff eco-bench-ci eco-manifest
 
@@ -87,6 +87,38 @@ eco-read-exit-fault: $(ECO_SRC)/.patched
 	grep -x "BENCH PASS" $(READ_EXIT)/patched.log
 	grep -m 2 "^BENCH ERROR counts .*read response" $(READ_EXIT)/fault.log
 	grep "^BENCH FAIL counts" $(READ_EXIT)/fault.log
+
+# DROP AT THE CLEARING EDGE
+# A report dropped at the edge at which the COUNTS word is queued belongs to
+# the next read value (R23, R26). The bench of 1.5 cannot place that drop, so
+# an own test sweeps the READ's release across a drop and checks every COUNTS
+# word against the drops since the clearing edge before it. The patched RTL
+# must pass, and two planted faults must fail: the clear without push, which
+# clears while the word waits, and the clear that loads zero instead of the
+# increment of its cycle, which the bench of 1.5 does not catch.
+CLEAR_STEP       = $(ECO_CHECKS)/clear_step
+CLEAR_STEP_FILES = $(abspath tests/own/clear_step_tb.sv) $(addprefix $(abspath $(ECO_SRC))/,tb/fakeram_256x64.sv \
+                   tb/icg_model.sv rtl/models/tie_cells.sv)
+CLEAR_FAULTS     = clear_at_load clear_to_zero
+clear_step_run   = timeout 300 $(CHECK_PIN) $(call sim_command,$(1).f,clear_step_tb,1,1,) > $(1).log 2>&1 || true
+
+eco-clear-step: $(ECO_SRC)/.patched
+	rm -rf $(CLEAR_STEP)/patched
+	mkdir -p $(CLEAR_STEP)/patched
+	printf '%s\n' $(CLEAR_STEP_FILES) $(abspath $(ECO_RTL)) > $(CLEAR_STEP)/patched.f
+	cd $(CLEAR_STEP)/patched && $(call clear_step_run,$(abspath $(CLEAR_STEP))/patched)
+	grep "^CLEAR STEP" $(CLEAR_STEP)/patched.log
+	grep -qx "CLEAR STEP PASS" $(CLEAR_STEP)/patched.log
+
+eco-clear-step-fault: $(ECO_SRC)/.patched
+	$(foreach fault,$(CLEAR_FAULTS),rm -rf $(CLEAR_STEP)/$(fault) && mkdir -p $(CLEAR_STEP)/$(fault) && \
+	    $(CHECK_PYTHON) tests/faults/$(fault).py $(ECO_SRC)/rtl $(CLEAR_STEP)/$(fault)/rtl && \
+	    printf '%s\n' $(CLEAR_STEP_FILES) $(abspath $(addprefix $(CLEAR_STEP)/$(fault)/,$(RTL_FILES))) \
+	        > $(CLEAR_STEP)/$(fault).f && \
+	    (cd $(CLEAR_STEP)/$(fault) && $(call clear_step_run,$(abspath $(CLEAR_STEP))/$(fault))) && \
+	    grep "^CLEAR STEP" $(CLEAR_STEP)/$(fault).log && \
+	    grep -q "^CLEAR STEP ERROR: the reads give .* dropped reports" $(CLEAR_STEP)/$(fault).log && \
+	    grep -qx "CLEAR STEP FAIL" $(CLEAR_STEP)/$(fault).log &&) true
 
 # CONES OF THE COUNTS
 # Every input row of each count's next-state cone, with the edit list applied
@@ -247,7 +279,7 @@ eco-picture: $(ECO_FLOW)/final/final.def
 # signoff runs this after the base's sign-off, with its bars.
 ECO_RUN ?= make eco-signoff
 
-eco-signoff: eco-layout eco-checks eco-layers eco-read-exit-fault
+eco-signoff: eco-layout eco-checks eco-layers eco-read-exit-fault eco-clear-step eco-clear-step-fault
 	$(foreach config,$(ECO_CONFIGS),$(SIGNOFF) run $(config) -j $(THREADS) $(SIGNOFF_BARS) &&) true
 	$(ECO_MAKE) views-check manifest RUN="$(ECO_RUN)" \
 	    "SIGNOFF_RUNS=$(addprefix build/signoff/,$(ECO_LEVELS))"

@@ -18,8 +18,8 @@ CI_SHARES = flow=2 bench=3 early=3
 CI_LANE.flow  = synth floorplan pdn place-db cts-db route eco final-skew gds final-endpoints final gate \
                 equiv scan-shift scan-shift-fault eco-final eco-gate eco-equiv eco-cones eco-spares eco-layers
 CI_LANE.bench = bench cts clock-skew-fault slvt-share slvt-share-fault spare-reach spare-reach-fault scan-links \
-                hold-buffer-table hold-buffer-table-fault eco-src eco-model eco-bench-ci eco-read-exit-fault eco-cones-fault \
-                eco-spares-fault eco-layers-fault
+                hold-buffer-table hold-buffer-table-fault eco-src eco-model eco-bench-ci eco-read-exit-fault eco-clear-step \
+                eco-clear-step-fault eco-cones-fault eco-spares-fault eco-layers-fault
 CI_LANE.early = check check-levels-fault model sine-table sine-table-fault xcheck xcheck-fault handover-gap-fault \
                 handover-gap-trace handover-gap-trace-fault read-hold read-hold-fault dump-window-fault \
                 equiv-stages place \
