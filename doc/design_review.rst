@@ -370,10 +370,12 @@ Findings
      - The clear takes place at the edge at which the COUNTS word is queued,
        in the plan, the interface specification and the model. Events while
        the word waits count towards the next read.
-     - bench run ``counts`` of release 1.5
+     - bench run ``counts`` of release 1.5; ``make eco-clear-step``
      - fixed; ``counts`` passes on the patched RTL and on both netlists, and
        fails on 1.4's RTL from its first reads of the ID and COUNTS on, so
-       that the bench stops before the R23 sequence (run 35)
+       that the bench stops before the R23 sequence (run 35); a clear
+       without ``push`` fails ``counts`` and the own test of a drop at the
+       clearing edge, which the patched RTL passes (run 39)
    * - R24
      - high
      - Every spare group ties low only and holds no AND2, and the D nets of
@@ -418,10 +420,12 @@ Findings
      - The clear is a push while the send state is SEND_RESPONSE and the
        read address is 0x02, with reset low, and reset wins over it.
      - bench run ``dropped`` of release 1.5; equivalence with the RTL, in
-       which reset wins
+       which reset wins; ``make eco-clear-step``
      - fixed; ``dropped`` passes on the patched RTL and fails on 1.4's; the
        decode is release 1.4's own net for a response word at 0x02, and bit
-       0 flips on the clear with reset in its term (run 35)
+       0 flips on the clear with reset in its term (run 35); a report
+       dropped at the clearing edge is in the next read value, and a clear
+       that loads zero fails the own test though it passes the bench (run 39)
    * - R27
      - low
      - The fallback that made the whole clear a cycle ahead in a spare flop

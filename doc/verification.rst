@@ -246,7 +246,8 @@ left to the equivalence checks and to the cone check of the layout:
 * a reset at the edge at which a COUNTS word is queued, since the model takes
   no READ within 40 cycles of a reset;
 * a drop in the very cycle of the clear, since a report's drop is only known
-  within a window of 280 slots;
+  within a window of 280 slots; the own test ``make eco-clear-step`` places
+  one (below);
 * a dropped count of 255, which needs about 260 dropped reports.
 
 The release is checked in these ways, and the closure record gives the
@@ -269,6 +270,19 @@ results:
    * - the READ exit mutant that survived 1.3 and 1.4
      - ``make eco-read-exit-fault``
      - the ``counts`` run passes on the patched RTL and fails on the mutant
+   * - a clear without ``push``, which clears while the COUNTS word waits
+       (R23's fault)
+     - by hand, in the run record (run 39)
+     - the ``counts`` run fails on it
+   * - a report dropped at the clearing edge (R23, R26)
+     - ``make eco-clear-step``, ``make eco-clear-step-fault``
+     - twelve READs of COUNTS held in the port while the report FIFO fills,
+       released one cycle apart so that a drop falls on a clearing edge;
+       every COUNTS word equals the drops since the clearing edge before it,
+       the values add up to every drop, and at least one drop fell on a
+       clearing edge; the faults (the clear without ``push``, and the clear
+       that loads zero instead of the increment of its cycle, which passes
+       all twelve bench runs) must miss the sum
    * - equivalence of the routed netlist with the patched RTL
      - sign-off, ``make eco-equiv``
      - the proof holds, reset winning over the clear included

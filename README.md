@@ -108,7 +108,10 @@ Closed: the specification first (interface specification with the COUNTS
 rule and its conflict cases, integration notes with the ECO of 1.5,
 verification plan, design review R23 to R27 with their runs); the patch of
 RTL, model and cases, with two new runs (`counts`, `dropped`) that fail on
-1.4's RTL; the READ exit mutant caught by the 1.5 bench; the change sized on
+1.4's RTL; the READ exit mutant caught by the 1.5 bench; a clear without
+`push` (R23's fault) caught by the `counts` run, and an own test that drops a
+report at the clearing edge, which fails on that fault and on a clear that
+loads zero (run 39); the change sized on
 1.4's netlist and made from 24 spare gates against the budget of 64, with
 its cone check, budget check and their faults; the ECO as scripted stages on
 1.4's database, routed beside 1.4's held wiring, with every mask from V5 up
@@ -124,13 +127,15 @@ release sign-off of 1.4 and 1.5 from a clean checkout of the release commit
 
 Open:
 
-* No mutant that clears at the load instead of the push (R23's fault) was
-  planted, and on 1.4's RTL the merged `counts` run stops on its first ten
-  errors before the R23 sequence; that sequence alone failed on 1.4's RTL
-  before the cases were merged (run 35).
+* A clear that loads zero instead of the increment of its cycle passes all
+  twelve runs of the 1.5 bench; only the own test `make eco-clear-step`
+  catches it (run 39), and that test runs on the RTL alone. On 1.4's RTL the
+  merged `counts` run stops on its first ten errors before the R23
+  sequence; that sequence alone failed on 1.4's RTL before the cases were
+  merged (run 35).
 * The model cannot place a reset at the clearing edge, a drop in the
   clearing cycle or a dropped count of 255; the equivalence checks and the
-  cone check cover those input rows.
+  cone check cover those input rows, and the own test places the drop.
 * The RTL comparison of sign-off rests on random cycles for 2,063 of 43,290
   compare points, as in 1.4; equivalence with the synthesized netlist is
   proved for all 14,052 registers.
@@ -178,7 +183,7 @@ layout of 1.4, proves its netlist equal to the patched RTL, runs the sign-off
 of the lock, the design description and the bench of 1.5 at both levels and
 the patched model's tests, and runs the ECO's own checks (the cones of the
 counts, the spares against their budget, the masks from V5 up and the READ
-exit mutant) with their faults. Its steps run in three pinned lanes side by
+exit mutant and the report dropped at the clearing edge) with their faults. Its steps run in three pinned lanes side by
 side, and `build/ci_times.txt` gives the time of each.
 `.ci/run` from a fresh clone of commit 3128a35, which holds this layout's
 flow, with an empty HOME, passed all 62 steps, `make ci` in 603 s (run 36);
@@ -197,7 +202,7 @@ Other targets: `make synth`, `make place`, `make final`, `make views`,
 `make macro-paths`, `make port-paths`, `make failing-endpoints`,
 `make handover-gap-trace`, `make read-hold`, `make spare-reach`,
 `make hold-buffer-table`, `make scan-links`, `make spare-picture`,
-`make eco-bench`, `make eco-checks`, `make eco-layers`, `make eco-spares`,
+`make eco-bench`, `make eco-clear-step`, `make eco-checks`, `make eco-layers`, `make eco-spares`,
 `make eco-picture`,
 `make release-1.0`, `make release-1.1`, `make release-1.2`,
 `make release-1.3`.
