@@ -182,9 +182,10 @@ links among them. For release 1.5 it builds the ECO through routing on the
 layout of 1.4, proves its netlist equal to the patched RTL, runs the sign-off
 of the lock, the design description and the bench of 1.5 at both levels and
 the patched model's tests, and runs the ECO's own checks (the cones of the
-counts, the spares against their budget, the masks from V5 up and the READ
-exit mutant and the report dropped at the clearing edge) with their faults. Its steps run in three pinned lanes side by
-side, and `build/ci_times.txt` gives the time of each.
+counts, the spares against their budget, the masks from V5 up, the READ
+exit mutant and the report dropped at the clearing edge) with their faults.
+Its steps run in three pinned lanes side by side, and `build/ci_times.txt`
+gives the time of each.
 `.ci/run` from a fresh clone of commit 3128a35, which holds this layout's
 flow, with an empty HOME, passed all 62 steps, `make ci` in 603 s (run 36);
 the clone of c80e346 before it failed the ECO's equivalence, which
