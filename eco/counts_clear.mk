@@ -90,16 +90,19 @@ eco-read-exit-fault: $(ECO_SRC)/.patched
 
 # DROP AT THE CLEARING EDGE
 # A report dropped at the edge at which the COUNTS word is queued belongs to
-# the next read value (R23, R26). The bench of 1.5 cannot place that drop, so
-# an own test sweeps the READ's release across a drop and checks every COUNTS
-# word against the drops since the clearing edge before it. The patched RTL
-# must pass, and two planted faults must fail: the clear without push, which
-# clears while the word waits, and the clear that loads zero instead of the
-# increment of its cycle, which the bench of 1.5 does not catch.
+# the next read value, unless the count stands at 255 (R23, R26). The bench
+# of 1.5 cannot place that drop, nor a dropped count of 255, so an own test
+# sweeps the READ's release across a drop, then repeats the hit after 260
+# drops, and checks every COUNTS word against the drops since the clearing
+# edge before it. The patched RTL must pass, and three planted faults must
+# fail: the clear without push, which clears while the word waits; the clear
+# that loads zero instead of the increment of its cycle; and the dropped
+# count that takes a drop at the clear when saturated. The bench of 1.5 does
+# not catch the last two.
 CLEAR_STEP       = $(ECO_CHECKS)/clear_step
 CLEAR_STEP_FILES = $(abspath tests/own/clear_step_tb.sv) $(addprefix $(abspath $(ECO_SRC))/,tb/fakeram_256x64.sv \
                    tb/icg_model.sv rtl/models/tie_cells.sv)
-CLEAR_FAULTS     = clear_at_load clear_to_zero
+CLEAR_FAULTS     = clear_at_load clear_to_zero clear_saturated_step
 clear_step_run   = timeout 300 $(CHECK_PIN) $(call sim_command,$(1).f,clear_step_tb,1,1,) > $(1).log 2>&1 || true
 
 eco-clear-step: $(ECO_SRC)/.patched
