@@ -424,8 +424,10 @@ Findings
      - fixed; ``dropped`` passes on the patched RTL and fails on 1.4's; the
        decode is release 1.4's own net for a response word at 0x02, and bit
        0 flips on the clear with reset in its term (run 35); a report
-       dropped at the clearing edge is in the next read value, and a clear
-       that loads zero fails the own test though it passes the bench (run 39)
+       dropped at the clearing edge is in the next read value, or lost with
+       the dropped count at 255, and a clear that loads zero and a saturated
+       count that takes the drop fail the own test though they pass the
+       bench (run 39)
    * - R27
      - low
      - The fallback that made the whole clear a cycle ahead in a spare flop

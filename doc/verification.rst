@@ -248,7 +248,8 @@ left to the equivalence checks and to the cone check of the layout:
 * a drop in the very cycle of the clear, since a report's drop is only known
   within a window of 280 slots; the own test ``make eco-clear-step`` places
   one (below);
-* a dropped count of 255, which needs about 260 dropped reports.
+* a dropped count of 255, which needs about 260 dropped reports; the own
+  test places one, with a drop at its clearing edge.
 
 The release is checked in these ways, and the closure record gives the
 results:
@@ -277,12 +278,15 @@ results:
    * - a report dropped at the clearing edge (R23, R26)
      - ``make eco-clear-step``, ``make eco-clear-step-fault``
      - twelve READs of COUNTS held in the port while the report FIFO fills,
-       released one cycle apart so that a drop falls on a clearing edge;
-       every COUNTS word equals the drops since the clearing edge before it,
-       the values add up to every drop, and at least one drop fell on a
-       clearing edge; the faults (the clear without ``push``, and the clear
-       that loads zero instead of the increment of its cycle, which passes
-       all twelve bench runs) must miss the sum
+       released one cycle apart so that a drop falls on a clearing edge, and
+       a thirteenth held while 260 reports are dropped and released as the
+       first that hit; every COUNTS word equals the drops since the clearing
+       edge before it, up to 255, the values and the drops lost to
+       saturation add up to every drop, and drops fell on a clearing edge
+       below 255 and at 255; the faults (the clear without ``push``, the
+       clear that loads zero instead of the increment of its cycle, and the
+       saturated dropped count taking the drop at its clear, the last two of
+       which pass all twelve bench runs) must miss the sum
    * - equivalence of the routed netlist with the patched RTL
      - sign-off, ``make eco-equiv``
      - the proof holds, reset winning over the clear included

@@ -70,5 +70,5 @@ Run  Commit   Stage      WNS (ps)   TNS (ps)  Hold   Overflow  DRC  Area (um2)  
 37   9ee4ee6  release    +78.4      0         +7.6   0         0    12,231      run37_release_1_5.rst (1.4, 694 ps)
 37   9ee4ee6  release    +9.3       0         +7.6   0         0    12,231      run37_release_1_5.rst (1.5, 625 ps)
 37   9ee4ee6  release    +78.3      0         +7.6   0         0    12,231      run37_release_1_5.rst (1.5, 694 ps)
-39   a343d66  faults     n/a        n/a       n/a    n/a       n/a  n/a         run39_clear_step_1_5.rst (1.5, R23 faults)
+39   b4ecd02  faults     n/a        n/a       n/a    n/a       n/a  n/a         run39_clear_step_1_5.rst (1.5, R23 faults)
 ===  =======  =========  =========  ========  =====  ========  ===  ==========  ===================================

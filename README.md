@@ -109,9 +109,10 @@ rule and its conflict cases, integration notes with the ECO of 1.5,
 verification plan, design review R23 to R27 with their runs); the patch of
 RTL, model and cases, with two new runs (`counts`, `dropped`) that fail on
 1.4's RTL; the READ exit mutant caught by the 1.5 bench; a clear without
-`push` (R23's fault) caught by the `counts` run, and an own test that drops a
-report at the clearing edge, which fails on that fault and on a clear that
-loads zero (run 39); the change sized on
+`push` (R23's fault) caught by the `counts` run, and an own test that drops
+a report at the clearing edge, also at a dropped count of 255, which fails
+on that fault, on a clear that loads zero and on a saturated count that
+takes the drop (run 39); the change sized on
 1.4's netlist and made from 24 spare gates against the budget of 64, with
 its cone check, budget check and their faults; the ECO as scripted stages on
 1.4's database, routed beside 1.4's held wiring, with every mask from V5 up
@@ -127,15 +128,17 @@ release sign-off of 1.4 and 1.5 from a clean checkout of the release commit
 
 Open:
 
-* A clear that loads zero instead of the increment of its cycle passes all
-  twelve runs of the 1.5 bench; only the own test `make eco-clear-step`
-  catches it (run 39), and that test runs on the RTL alone. On 1.4's RTL the
+* A clear that loads zero instead of the increment of its cycle, and a
+  saturated dropped count that takes a drop at its clear, pass all twelve
+  runs of the 1.5 bench; only the own test `make eco-clear-step` catches
+  them (run 39), and that test runs on the RTL alone. On 1.4's RTL the
   merged `counts` run stops on its first ten errors before the R23
   sequence; that sequence alone failed on 1.4's RTL before the cases were
   merged (run 35).
 * The model cannot place a reset at the clearing edge, a drop in the
   clearing cycle or a dropped count of 255; the equivalence checks and the
-  cone check cover those input rows, and the own test places the drop.
+  cone check cover those input rows, and the own test places the last two
+  but not the reset.
 * The RTL comparison of sign-off rests on random cycles for 2,063 of 43,290
   compare points, as in 1.4; equivalence with the synthesized netlist is
   proved for all 14,052 registers.
