@@ -70,5 +70,10 @@ Run  Commit   Stage      WNS (ps)   TNS (ps)  Hold   Overflow  DRC  Area (um2)  
 37   9ee4ee6  release    +78.4      0         +7.6   0         0    12,231      run37_release_1_5.rst (1.4, 694 ps)
 37   9ee4ee6  release    +9.3       0         +7.6   0         0    12,231      run37_release_1_5.rst (1.5, 625 ps)
 37   9ee4ee6  release    +78.3      0         +7.6   0         0    12,231      run37_release_1_5.rst (1.5, 694 ps)
+38   2bd50e9  sign-off   +11.2      0         +7.9   0         0    12,286      run38_releases_1_5.rst (1.3, 625 ps)
+38   2bd50e9  sign-off   +80.2      0         +7.9   0         0    12,286      run38_releases_1_5.rst (1.3, 694 ps)
+38   2bd50e9  sign-off   +10.0      0         +12.3  0         0    12,017      run38_releases_1_5.rst (1.2)
+38   2bd50e9  sign-off   +10.7      0         +6.8   0         0    11,740      run38_releases_1_5.rst (1.1)
+38   2bd50e9  sign-off   +10.7      0         +6.8   0         0    11,725      run38_releases_1_5.rst (1.0)
 39   b4ecd02  faults     n/a        n/a       n/a    n/a       n/a  n/a         run39_clear_step_1_5.rst (1.5, R23 faults)
 ===  =======  =========  =========  ========  =====  ========  ===  ==========  ===================================

@@ -30,7 +30,8 @@ sign-off gives SIGNOFF PASS for `mendon_1600_counts_clear` at 625 ps
 (95.5 mW against at most 100) with the record written (run 35, layout of
 commit c80e346). Release 1.4 stays the base of the main line and signed off
 at both grades (runs 32 and 34), and releases 1.0 to 1.3 stay signed off as
-released (run 34). The release sign-off of both levels of 1.4 and of 1.5,
+released, with their recorded figures from a clean checkout of this main
+line (run 38). The release sign-off of both levels of 1.4 and of 1.5,
 with nothing open, gives SIGNOFF PASS on the release commit 9ee4ee6 from a
 clean checkout, with every recorded figure equal and the layouts byte for
 byte those of runs 32 and 35 (run 37).
@@ -41,10 +42,10 @@ byte those of runs 32 and 35 (run 37).
 |---|---|---|---|---|
 | 1.5, COUNTS cleared on read (metal-only ECO on 1.4, main line) | 9ee4ee6 | `make signoff` | signed off at both grades | 35, 36, 37 |
 | 1.4, ECO-ready base (base of the main line) | 3b42d39 | `make signoff` | signed off at both grades | 30, 31, 32, 33, 34, 37 |
-| 1.3, 1.6 GHz grade | e3341e0 | `make release-1.3` | signed off at both grades | 26, 27, 28, 29, 34 |
-| 1.2, power recovery | b78e540 | `make release-1.2` | signed off | 21, 22, 24, 25, 29, 34 |
-| 1.1, DONE packet (ECO on 1.0) | 306079e | `make release-1.1` | signed off | 15, 16, 18, 19, 24, 29, 34 |
-| 1.0 | eed71c6 | `make release-1.0` | signed off | 11, 12, 13, 19, 23, 24, 29, 34 |
+| 1.3, 1.6 GHz grade | e3341e0 | `make release-1.3` | signed off at both grades | 26, 27, 28, 29, 34, 38 |
+| 1.2, power recovery | b78e540 | `make release-1.2` | signed off | 21, 22, 24, 25, 29, 34, 38 |
+| 1.1, DONE packet (ECO on 1.0) | 306079e | `make release-1.1` | signed off | 15, 16, 18, 19, 24, 29, 34, 38 |
+| 1.0 | eed71c6 | `make release-1.0` | signed off | 11, 12, 13, 19, 23, 24, 29, 34, 38 |
 
 `make release-1.3`, `make release-1.2`, `make release-1.1` and
 `make release-1.0` clone this repository into `build/releases/VERSION`, check
@@ -124,7 +125,9 @@ broadcast, equivalence, LEF); the HB cells on scan paths checked against
 their target with a fault in CI, and the power estimate taken off the main
 line; `.ci/run` from a fresh clone with the ECO's steps (run 36); the
 release sign-off of 1.4 and 1.5 from a clean checkout of the release commit
-9ee4ee6 with nothing open, views equal to the committed ones (run 37).
+9ee4ee6 with nothing open, views equal to the committed ones (run 37);
+`make releases` from a clean checkout, which signed off releases 1.0 to 1.3
+again with their recorded figures and views (run 38).
 
 Open:
 
@@ -152,9 +155,6 @@ Open:
 * The macros have typical-only timing views, DRC ran on 81 of 405 windows in
   each run, and the merged GDS carries its write dates, as in the earlier
   releases (release notes).
-* `make releases` was not repeated from a clean checkout of this release;
-  its rules and the release commits that it builds are unchanged since
-  run 34, where it repeated the figures of releases 1.0 to 1.3.
 * For about six minutes two whole sign-offs of an earlier layout of 1.5 ran
   side by side; both were stopped, and neither gave a figure used here
   (run 35).
@@ -199,7 +199,8 @@ checkout, runs the release sign-off of both levels of each, the own checks,
 the view and LEF checks and the manifests. `make releases` rebuilds and
 signs off releases 1.3, 1.2, 1.1 and 1.0 from their release commits.
 From a clean checkout of the release commit 9ee4ee6, `make signoff` took
-4,952 s (run 37); `make releases` last took 7,738 s (run 34).
+4,952 s (run 37), and `make releases` from a clean checkout of 2bd50e9 took
+7,739 s (run 38).
 Other targets: `make synth`, `make place`, `make final`, `make views`,
 `make bench`, `make early`, `make checks`, `make check-levels`,
 `make pin-table`, `make scan-table`,
