@@ -189,10 +189,10 @@ counts, the spares against their budget, the masks from V5 up, the READ
 exit mutant and the report dropped at the clearing edge) with their faults.
 Its steps run in three pinned lanes side by side, and `build/ci_times.txt`
 gives the time of each.
-`.ci/run` from a fresh clone of commit 3128a35, which holds this layout's
-flow, with an empty HOME, passed all 62 steps, `make ci` in 603 s (run 36);
-the clone of c80e346 before it failed the ECO's equivalence, which
-inherited CI's netlist of the base.
+`.ci/run` from a fresh clone of commit e99f4a6 with an empty HOME passed all
+64 steps, `make ci` in 692 s (run 40). In run 36 the clone of c80e346 failed
+the ECO's equivalence, which inherited CI's netlist of the base, and that of
+3128a35, which mends it, passed the 62 steps of then.
 
 `make signoff` builds release 1.4 and then release 1.5 from a clean
 checkout, runs the release sign-off of both levels of each, the own checks,
