@@ -40,7 +40,7 @@ byte those of runs 32 and 35 (run 37).
 
 | Version | Release commit | Rebuild and sign-off | Status | Runs |
 |---|---|---|---|---|
-| 1.5, COUNTS cleared on read (metal-only ECO on 1.4, main line) | 9ee4ee6 | `make signoff` | signed off at both grades | 35, 36, 37 |
+| 1.5, COUNTS cleared on read (metal-only ECO on 1.4, main line) | 9ee4ee6 | `make signoff` | signed off at both grades | 35, 36, 37, 39, 40 |
 | 1.4, ECO-ready base (base of the main line) | 3b42d39 | `make signoff` | signed off at both grades | 30, 31, 32, 33, 34, 37 |
 | 1.3, 1.6 GHz grade | e3341e0 | `make release-1.3` | signed off at both grades | 26, 27, 28, 29, 34, 38 |
 | 1.2, power recovery | b78e540 | `make release-1.2` | signed off | 21, 22, 24, 25, 29, 34, 38 |
@@ -123,7 +123,7 @@ checks on the ECO's layout (floorplan on the routed DEF, four-state reset,
 scan shift, SLVT share, spare reach, skew and port registers, enable and
 broadcast, equivalence, LEF); the HB cells on scan paths checked against
 their target with a fault in CI, and the power estimate taken off the main
-line; `.ci/run` from a fresh clone with the ECO's steps (run 36); the
+line; `.ci/run` from a fresh clone with the ECO's steps (runs 36 and 40); the
 release sign-off of 1.4 and 1.5 from a clean checkout of the release commit
 9ee4ee6 with nothing open, views equal to the committed ones (run 37);
 `make releases` from a clean checkout, which signed off releases 1.0 to 1.3
