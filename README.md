@@ -113,9 +113,8 @@ RTL, model and cases, with two new runs (`counts`, `dropped`) that fail on
 `push` (R23's fault) caught by the `counts` run, and an own test that drops
 a report at the clearing edge, also at a dropped count of 255, which fails
 on that fault, on a clear that loads zero and on a saturated count that
-takes the drop (run 39); the change sized on
-1.4's netlist and made from 24 spare gates against the budget of 64, with
-its cone check, budget check and their faults; the ECO as scripted stages on
+takes the drop (run 39); the change sized on 1.4's netlist and made from
+24 spare gates against the budget of 64, with its cone check, budget check and their faults; the ECO as scripted stages on
 1.4's database, routed beside 1.4's held wiring, with every mask from V5 up
 unchanged (the third of three rounds, run 35) and its mask check and fault;
 the whole sign-off of both levels with the record written (run 35); the own
