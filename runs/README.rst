@@ -77,4 +77,8 @@ Run  Commit   Stage      WNS (ps)   TNS (ps)  Hold   Overflow  DRC  Area (um2)  
 38   2bd50e9  sign-off   +10.7      0         +6.8   0         0    11,725      run38_releases_1_5.rst (1.0)
 39   b4ecd02  faults     n/a        n/a       n/a    n/a       n/a  n/a         run39_clear_step_1_5.rst (1.5, R23 faults)
 40   e99f4a6  CI         +5.6       0         +7.5   0         0    n/a         run40_ci_1_5.rst (1.4 and 1.5, 625 ps)
+41   0023744  release    +9.4       0         +7.6   0         0    12,231      run41_release_1_5.rst (1.4, 625 ps)
+41   0023744  release    +78.4      0         +7.6   0         0    12,231      run41_release_1_5.rst (1.4, 694 ps)
+41   0023744  release    +9.3       0         +7.6   0         0    12,231      run41_release_1_5.rst (1.5, 625 ps)
+41   0023744  release    +78.3      0         +7.6   0         0    12,231      run41_release_1_5.rst (1.5, 694 ps)
 ===  =======  =========  =========  ========  =====  ========  ===  ==========  ===================================

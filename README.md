@@ -34,14 +34,16 @@ released, with their recorded figures from a clean checkout of this main
 line (run 38). The release sign-off of both levels of 1.4 and of 1.5,
 with nothing open, gives SIGNOFF PASS on the release commit 9ee4ee6 from a
 clean checkout, with every recorded figure equal and the layouts byte for
-byte those of runs 32 and 35 (run 37).
+byte those of runs 32 and 35 (run 37), and again on commit 0023744, with the
+test of a drop at the clearing edge, with the same figures and views
+(run 41).
 
 ## Releases
 
 | Version | Release commit | Rebuild and sign-off | Status | Runs |
 |---|---|---|---|---|
-| 1.5, COUNTS cleared on read (metal-only ECO on 1.4, main line) | 9ee4ee6 | `make signoff` | signed off at both grades | 35, 36, 37, 39, 40 |
-| 1.4, ECO-ready base (base of the main line) | 3b42d39 | `make signoff` | signed off at both grades | 30, 31, 32, 33, 34, 37 |
+| 1.5, COUNTS cleared on read (metal-only ECO on 1.4, main line) | 9ee4ee6 | `make signoff` | signed off at both grades | 35, 36, 37, 39, 40, 41 |
+| 1.4, ECO-ready base (base of the main line) | 3b42d39 | `make signoff` | signed off at both grades | 30, 31, 32, 33, 34, 37, 41 |
 | 1.3, 1.6 GHz grade | e3341e0 | `make release-1.3` | signed off at both grades | 26, 27, 28, 29, 34, 38 |
 | 1.2, power recovery | b78e540 | `make release-1.2` | signed off | 21, 22, 24, 25, 29, 34, 38 |
 | 1.1, DONE packet (ECO on 1.0) | 306079e | `make release-1.1` | signed off | 15, 16, 18, 19, 24, 29, 34, 38 |
@@ -124,7 +126,8 @@ broadcast, equivalence, LEF); the HB cells on scan paths checked against
 their target with a fault in CI, and the power estimate taken off the main
 line; `.ci/run` from a fresh clone with the ECO's steps (runs 36 and 40); the
 release sign-off of 1.4 and 1.5 from a clean checkout of the release commit
-9ee4ee6 with nothing open, views equal to the committed ones (run 37);
+9ee4ee6 with nothing open, views equal to the committed ones (run 37), and
+again with the test of a drop at the clearing edge (run 41);
 `make releases` from a clean checkout, which signed off releases 1.0 to 1.3
 again with their recorded figures and views (run 38).
 
@@ -198,8 +201,8 @@ checkout, runs the release sign-off of both levels of each, the own checks,
 the view and LEF checks and the manifests. `make releases` rebuilds and
 signs off releases 1.3, 1.2, 1.1 and 1.0 from their release commits.
 From a clean checkout of the release commit 9ee4ee6, `make signoff` took
-4,952 s (run 37), and `make releases` from a clean checkout of 2bd50e9 took
-7,739 s (run 38).
+4,952 s (run 37), and from one of 0023744 5,725 s (run 41); `make releases`
+from a clean checkout of 2bd50e9 took 7,739 s (run 38).
 Other targets: `make synth`, `make place`, `make final`, `make views`,
 `make bench`, `make early`, `make checks`, `make check-levels`,
 `make pin-table`, `make scan-table`,
