@@ -45,7 +45,9 @@ packet port in each cycle in which both valid and ready are high. The modem
 may hold ``pkt_out_ready`` low for any time, and the block may hold
 ``pkt_in_ready`` low. Neither valid depends on the other side's ready. Once
 ``pkt_out_valid`` is high it stays high, with the same word and last bit,
-until the word is taken.
+until the word is taken. The block takes a word only at an edge at which
+``pkt_in_valid`` and ``pkt_in_ready`` are both high, so the modem may lower
+``pkt_in_valid``, or change its word, before the word is taken.
 
 Packet port timing
 ------------------
@@ -113,7 +115,8 @@ Opcode   Name          Length  Data words
 ======= ============= ======= ==================================================
 0x82     READ_RESP     n       the header echoes the READ's address and length;
                                then one word per register
-0x90     REPORT        4       slot; phase and lag; magnitude; Doppler
+0x90     REPORT        4       slot; phase and lag; magnitude; Doppler. Its
+                               header carries address 0 and length 4
 0x91     DONE          2       slot N of the HANDOVER that ended; then bit 31
                                direction and bits 15:0 step period P
 ======= ============= ======= ==================================================
@@ -171,12 +174,18 @@ Address   Name       Access Reset     Fields
 ========= ========== ====== ========= ======================================
 
 STATUS bit 1 is high from the acceptance of a HANDOVER until wb reaches its
-target. Bit 3 rises at the edge at which bit 1 falls, and stays high until
-the cycle after the last word of that handover's DONE has been loaded for
-sending (it then stands on ``pkt_out_data``). Bit 2 is set once the input slot counter has
-reached FILL since the reset. The crossfade weight is sampled from the
-combiner and may lag it by a few cycles. ``update busy`` is high from the
-acceptance of an APPLY until its strobe has passed the combiner.
+target. Bit 3 rises at the edge at which bit 1 falls, and stays high through
+the first cycle in which the last word of that handover's DONE stands on
+``pkt_out_data``; it falls at the edge that ends that cycle. Bit 2 is set
+once the input slot counter has reached FILL since the reset. The crossfade
+weight is sampled from the combiner and may lag it by a few cycles. ``update
+busy`` is high from the acceptance of an APPLY until its strobe has passed the
+combiner.
+
+In each cycle SLOT holds the number of samples counted since the reset
+(Reset) that were presented at edges before the edge that opens the cycle. In
+an enabled-cycle gap that is the slot of the next sample. A READ gives the
+value in the cycle in which its word is queued.
 
 A read of COUNTS clears the three counts, so each read gives the events since
 the read before it. The COUNTS word is read when it is queued (Packet port
@@ -212,8 +221,9 @@ multiple of four, when N is late (N - SLOT, as a signed 32-bit number, is less
 than 64), and when ACC_LOG in the shadow differs from the one in force and N is
 not a multiple of the new length. A HANDOVER is refused when another is busy,
 while the DONE of the last one waits or is being sent (STATUS bit 1 or 3
-high), and when it is late by the same rule. A refused command changes
-nothing and adds one to the refused count.
+high; the cycles are given under Registers and in the row "HANDOVER while a
+DONE is being sent" of Conflicts and order), and when it is late by the same
+rule. A refused command changes nothing and adds one to the refused count.
 
 The refusal during the DONE keeps the handover's slot, direction and period
 registers still until the DONE has loaded the last of them, because its words
@@ -229,14 +239,19 @@ Conflicts and order
    * - Case
      - Outcome
    * - WRITE while an APPLY is busy (busy when its header is taken)
-     - the whole packet writes nothing; refused +1
+     - the whole packet writes nothing; refused +1 once, whatever its values;
+       if ``pkt_in_last`` also comes before or after the last word that the
+       length gives, malformed +1 as well
    * - WRITE of a value out of range (depth over 8,160, ACC_LOG outside 8 to
        12)
      - that register keeps its value; refused +1 once per well-formed packet;
        the others are written
    * - WRITE or READ with an address outside its readable or writable set, or
-       length out of range
-     - malformed: nothing written and no response; malformed +1
+       length out of range; APPLY with a length other than 1; HANDOVER with
+       a length other than 2
+     - malformed: nothing written, no response and no command; malformed +1;
+       the words up to and with the one with ``pkt_in_last`` are taken and
+       dropped
    * - Unknown opcode
      - malformed +1
    * - ``pkt_in_last`` before the last word that the length gives
@@ -279,8 +294,12 @@ Conflicts and order
    * - HANDOVER while a DONE waits
      - refused +1, and the DONE names the handover that ended
    * - HANDOVER while a DONE is being sent
-     - refused +1 up to the cycle after the one in which the DONE's last word
-       has been loaded for sending
+     - refused +1 when the parser takes the HANDOVER's last word in a cycle
+       before the one that ends with the edge that loads the DONE's last word
+       into the output register; accepted when it takes that word in that
+       cycle or later, which with the skid buffer empty means that the word
+       moves on the port at the edge before that load or later. The DONE's
+       words are all queued before that edge, so they do not change
    * - Handover-done pulse in an enable gap (``sample_en`` low)
      - the pulse is taken and the DONE is queued, and STATUS bits 1 and 3
        change, as in an enabled cycle

@@ -80,7 +80,7 @@ to 3. Each beam b (A or B) has four complex weights ``w_bk = wi + j wq`` of
     y_b[n]   = sum over k of w_bk * x_k[n]         (complex, 21-bit signed)
     beam_b[n] = sat(rnd(Re y_b, sh_b), 8) + j sat(rnd(Im y_b, sh_b), 8)
 
-The sum cannot overflow 21 bits (magnitudes of at most 512 for x and 128 for w). A shift of 10
+The sum cannot overflow 21 bits (magnitudes of at most 512 for x and 128 for w). A shift of 9
 brings a unit weight on one subarray back to the input's scale, less two
 bits.
 
@@ -267,7 +267,10 @@ An accumulation covers ``2^ACC_LOG`` slots, ACC_LOG from 8 to 12 (12 after
 reset, 4,096 slots), with the ACC_LOG in force at its first slot, and starts at every slot that is a multiple of
 ``2^ACC_LOG`` once the block has filled (see Reset and fill). Accumulations
 follow each other with no gap. A change of ACC_LOG takes effect with an APPLY,
-whose slot must then be a multiple of the new length.
+whose slot must then be a multiple of the new length. When an APPLY at slot N
+lowers ACC_LOG and N is not a multiple of the old length, the running
+accumulation ends at N and is reported with its first slot and the shorter
+sum, and the new length starts at N.
 
 Estimator
 ---------
@@ -344,8 +347,9 @@ with margin. Reset clears all control state: packet parser, registers,
 counters, update and handover state, report FIFO, a waiting DONE packet and
 the NCO. Datapath registers and the buffers keep whatever they hold.
 
-Reset reaches gated registers even in an enabled-cycle gap, because every clock
-gate is also enabled while the internal reset is asserted.
+Reset reaches gated registers even in an enabled-cycle gap, because the gate
+of every register that reset clears is also enabled while the internal reset
+is asserted.
 
 Until the internal reset arrives, ``out_valid``, ``pkt_in_ready`` and
 ``pkt_out_valid`` are held low by their own registers beside the pins, which
