@@ -125,7 +125,8 @@ Findings
      - high
      - A reset that lies wholly inside an enable gap: the gated control state
        gets no clock edge and keeps its old state.
-     - Every clock gate is also enabled by its region's reset.
+     - The gate of every register that reset clears is also enabled by its
+       region's reset.
      - bench run ``reset``
      - passes (run 3)
    * - S3

@@ -238,10 +238,14 @@ Conflicts and order
 
    * - Case
      - Outcome
-   * - WRITE while an APPLY is busy (busy when its header is taken)
+   * - WRITE with a well-formed header (address and length in range,
+       ``pkt_in_last`` low on it) while an APPLY is busy (busy when its
+       header is taken)
      - the whole packet writes nothing; refused +1 once, whatever its values;
-       if ``pkt_in_last`` also comes before or after the last word that the
-       length gives, malformed +1 as well
+       if ``pkt_in_last`` comes on a data word before the last word that the
+       length gives, or not on that word, malformed +1 as well. A WRITE whose
+       header is malformed, or carries ``pkt_in_last``, is malformed alone,
+       whether or not an APPLY is busy
    * - WRITE of a value out of range (depth over 8,160, ACC_LOG outside 8 to
        12)
      - that register keeps its value; refused +1 once per well-formed packet;
