@@ -81,4 +81,5 @@ Run  Commit   Stage      WNS (ps)   TNS (ps)  Hold   Overflow  DRC  Area (um2)  
 41   0023744  release    +78.4      0         +7.6   0         0    12,231      run41_release_1_5.rst (1.4, 694 ps)
 41   0023744  release    +9.3       0         +7.6   0         0    12,231      run41_release_1_5.rst (1.5, 625 ps)
 41   0023744  release    +78.3      0         +7.6   0         0    12,231      run41_release_1_5.rst (1.5, 694 ps)
+42   d5a4c8f  probe      n/a        n/a       n/a    n/a       n/a  n/a         run42_busy_write_probe.rst (1.5 RTL)
 ===  =======  =========  =========  ========  =====  ========  ===  ==========  ===================================
